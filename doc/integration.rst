@@ -1,0 +1,72 @@
+================================
+Outwash-CPR: integration notes
+================================
+
+1. The macro
+============
+
+``outwash_cpr`` is one flat hard macro for the ASAP7 kit. The chip
+carries eight instances, one per polarization tributary, each between an
+equalizer output on its west edge and an FEC input on its east edge. The
+hand-off views are built by ``make views`` into ``build/views``: GDS, LEF,
+Liberty, the final netlist, SPEF and the SDC of each mode.
+
+2. Equalizer side
+=================
+
+The equalizer bus enters on the west edge in the equalizer's lane order,
+lane 0 at the south and lane 31 at the north, with ``eq_valid`` at the
+middle of the edge. The following table gives the rules for the
+equalizer.
+
+=========================  ======================================================================
+Item                       Rule
+=========================  ======================================================================
+Word                       32 symbols, lane n in ``eq_data[8n+7:8n]``, I code in the low nibble
+Valid                      ``eq_valid`` qualifies the word at each ``clk`` edge; no back-pressure
+Budget                     Input delay at most 400 ps of the 889 ps cycle, from the mean clock
+                           arrival at the block's port registers
+After ``rst_n`` rises      ``eq_valid`` low at the first three ``clk`` edges; accepted from the
+                           fourth
+=========================  ======================================================================
+
+The lane order is an assumption about the equalizer and must be confirmed
+at chip level. A different order needs only a change of the pin script,
+since each lane slice is placed at the height of its own pins.
+
+3. FEC side
+===========
+
+The FEC bus leaves on the east edge in the FEC's lane order, lane 0 at the
+south. The following table gives the rules for the FEC.
+
+=========================  ======================================================================
+Item                       Rule
+=========================  ======================================================================
+Word                       32 symbols, lane n in ``fec_data[12n+11:12n]``, I in the low six bits
+Latency                    Exactly 44 ``clk`` edges from the input flop to the output flop, in
+                           every mode and instance
+Valid                      ``fec_valid`` marks each word; ``fec_data`` holds while it is low
+Budget                     Output delay at most 355 ps of the cycle
+Scale                      One LSB is 255/256 of half a level unit (specification, section 8.3)
+=========================  ======================================================================
+
+Because the latency is fixed, the FEC can align the eight tributaries on
+``fec_valid``. It does not depend on the window length, the gains or the
+valid pattern.
+
+4. Register ring and resets
+===========================
+
+The ring enters at ``ring_si`` and leaves at ``ring_so`` on the north
+edge, 40 bits an instance, so the chain of eight instances is 320 bits
+long. The register map, the protocol and the reset rules are in the
+interface document (sections 4 and 5). Each reset must be held low for at
+least 30 ns with both clocks running.
+
+5. Clocks
+=========
+
+``clk`` enters at the north centre and ``ring_clk`` on the north edge. The
+two clocks are asynchronous. In scan shift both run at 10 ns, with
+``test_mode`` and ``scan_en`` at 1.

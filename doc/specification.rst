@@ -1,0 +1,603 @@
+==========================================
+Outwash-CPR carrier recovery: specification
+==========================================
+
+1. Overview
+===========
+
+Outwash-CPR recovers carrier frequency and phase for one polarization
+tributary of a DP-QPSK receiver running at 36 GBd. Each cycle of the
+1.125 GHz main clock it accepts 32 symbols of 4-bit I/Q from the equalizer,
+estimates the carrier phase blindly by the fourth-power method, tracks the
+frequency offset with a proportional-integral loop and a 20-bit NCO, and
+returns the 32 symbols derotated as 6-bit I/Q to the FEC. Throughput is 32
+symbols per cycle, sustained. The chip carries eight instances, one per
+tributary.
+
+The block is one flat ASAP7 hard macro, ``outwash_cpr``, built from the
+units below. Module names below the top carry the prefix ``cpr_``.
+
+The following table lists the units and their modules.
+
+=================  =================================================  ==========================================
+Unit               Modules                                            Function
+=================  =================================================  ==========================================
+Sector decoder     ``cpr_sector`` (one a lane)                        6-bit angle sector by comparison
+Phase estimator    ``cpr_vector``, ``cpr_tree``, ``cpr_window``,      Fourth-power estimate over a sliding
+                   ``cpr_cordic``, ``cpr_unwrap``                     window of blocks
+Frequency loop     ``cpr_loop``, ``cpr_nco``, ``cpr_ramp``            PI filter, NCO and per-lane phase ramps
+Derotator          ``cpr_phase``, ``cpr_sincos``, ``cpr_rotate``      Sine and cosine, complex rotation,
+                   (one set a lane)                                   rounding and saturation
+Register ring      ``cpr_ring``                                       Configuration and status on ``ring_clk``
+Delay line         ``cpr_delay_line``                                 Symbol storage while the estimate forms
+Wrappers           ``cpr_ram_64x64``, ``cpr_ram_32x46``,              Kit memories, clock gate, synchronisers
+                   ``cpr_clock_gate``, ``cpr_sync``,
+                   ``cpr_reset_sync``
+=================  =================================================  ==========================================
+
+The derotation phase width is the top-level parameter ``PHASE_BITS``
+(written P below), 8 to 12. Section 12 records the chosen value.
+
+The ports, the register ring and the reset behaviour seen at the ports are
+specified in the interface document (*Outwash-CPR interface*). This
+document fixes the arithmetic and the cycle timing that the reference model
+in ``model/`` reproduces bit for bit.
+
+2. Number formats
+=================
+
+All phases are unsigned binary fractions of a turn and wrap modulo one
+turn. A phase of width n bits has its LSB at 2^-n turn. Signed values are
+two's complement. The shift ``>>>`` is arithmetic (rounds toward minus
+infinity), and ``mod`` returns a value in 0 to m-1.
+
+The following table lists every stored or transferred quantity.
+
+=====================  ======  ======================  ==========================================
+Quantity               Bits    Format                  Notes
+=====================  ======  ======================  ==========================================
+Input code I, Q        4       signed, -8 to 7         Level L = 2c + 1, odd, -15 to 15
+Sector s               6       phase, 2^-6 turn        Angle of the level point
+Lane ramp r            8       phase, 2^-8 turn        NCO phase of the symbol, truncated
+Corrected angle q      6       phase, 2^-6 turn        Fourth power of the corrected angle
+Vector cx, cy          8       signed                  127 times cosine and sine
+Cycle sum X, Y         13      signed                  Sum of 32 lanes
+Block sum BX, BY       14      signed                  Sum of the two cycles of a block
+Cumulative C           19      unsigned mod 2^19       Stored in the sum RAM
+Valid count N          8       unsigned mod 2^8        Cumulative count of valid cycles
+Window sum WX, WY      19      signed                  Difference of two cumulative sums
+CORDIC x, y            21      signed                  Vectoring datapath
+CORDIC angle z         14      phase, 2^-14 turn       Angle of four times the carrier phase
+Estimate e             12      phase, 2^-12 turn       Unwrapped residual carrier phase
+Phase difference d     12      signed                  Block-to-block change of the estimate
+Integrator I           24      signed, saturating      Units of 2^-10 frequency LSB
+Frequency word f       14      signed, saturating      2^-20 turn per symbol (section 7.3)
+NCO phase phi          20      phase, 2^-20 turn       Phase of lane 0 of a cycle
+Derotation phase psi   P       phase, 2^-P turn        Angle (psi + 1/2) 2^-P turn
+Output I, Q            6       signed, -32 to 31       Saturated
+=====================  ======  ======================  ==========================================
+
+3. Timing reference
+===================
+
+3.1 Cycles and blocks
+---------------------
+
+Cycles are numbered from the internal release of the main reset. The rising
+edge of ``clk`` at which the input flops capture cycle t is called edge t,
+and edge 0 is the first edge after the main domain leaves reset (interface
+document, section 5). The valid bit of cycle t is v(t).
+
+Block b holds cycles 2b and 2b+1, whatever the valid pattern. Edge 2b is
+the boundary of block b. The block grid is fixed by the reset alone.
+
+3.2 Pipeline
+------------
+
+The following table gives the edge at which each result is registered. An
+edge written t + n belongs to the cycle captured at edge t, and an edge
+written 2b + n belongs to block b.
+
+=========  ==========================================================================
+Edge       Result
+=========  ==========================================================================
+t          Input flops ``eq_valid``, ``eq_data``
+t + 1      Sector of each lane; symbol RAM write at address (t mod 64) when v(t) = 1
+t + 2      Corrected fourth-power angle q of each lane
+t + 3      Lane vectors, masked by v(t), and the first tree level
+t + 5      Cycle sum X(t), Y(t) and valid v(t)
+2b + 7     Block sum BX, BY and block count n(b)
+2b + 8     Cumulative sums C(b) and sum RAM write; window sum W(b) and window count
+2b + 9     CORDIC pre-rotation and iterations 0 and 1
+2b + 10    CORDIC iterations 2 and 3 (and so on, two iterations an edge)
+2b + 14    CORDIC iterations 10 and 11
+2b + 15    Bias removal and truncation to 10 bits
+2b + 16    Unwrapped estimate; estimate RAM write for the centre block
+2b + 17    Phase difference d
+2b + 18    PI result (integrator and next frequency word)
+2b + 19    Frequency register f
+2k + 3     Estimate RAM write of the NCO state of block k
+2k + 38    Estimate RAM read of block k for the derotator
+t + 44     Output flops ``fec_valid``, ``fec_data``
+=========  ==========================================================================
+
+The latency from input flop to output flop is exactly 44 edges for every
+cycle, in every mode and for every valid pattern, window length and gain.
+
+3.3 Frequency loop budget
+-------------------------
+
+The frequency loop is counted from the NCO register load whose value enters
+the ramp of a block's first cycle to the first NCO register load that the
+resulting frequency word changes. The following table gives the budget.
+
+===========================================  =======  ===========
+Step                                         Edges    Cumulative
+===========================================  =======  ===========
+NCO register (phase of cycle 2b-1)           0        0
+Central ramp register, cycle 2b              1        1
+Lane-group ramp copy                         1        2
+Corrected angle q                            1        3
+Vector, tree, cycle sum                      3        6
+Wait for the block's second cycle            1        7
+Block sum                                    1        8
+Cumulative and window sum                    1        9
+CORDIC, six stages                           6        15
+Bias removal                                 1        16
+Unwrap                                       1        17
+Phase difference                             1        18
+PI                                           1        19
+Frequency register (odd edge)                1        20
+Delayed frequency word for the NCO add       1        21
+NCO register                                 1        22
+===========================================  =======  ===========
+
+The loop is 22 edges against the bound of 24, so at most two stages can be
+added between the NCO register and the frequency register. A stage added
+between the ramp and the PI moves the estimate RAM write to an odd edge and
+must therefore be added in pairs, or the write moved as section 6.2 says.
+
+4. Sector decoder
+=================
+
+The decoder takes each code c of a lane as the level L = 2c + 1, so no code
+lies on an axis. The sector s is floor(64 theta), where theta is the angle
+of the point (L_I, L_Q) in turns, 0 <= theta < 1. A point on a diagonal
+belongs to the sector above it (the level (7, 7) is sector 8).
+
+The decoder uses signs, a swap and constant comparisons only.
+
+1. Rotate the point by a multiple of a quarter turn into the first
+   quadrant, giving (x, y) with x, y > 0 and a base sector:
+
+   ==================  ===========  =====
+   Signs               (x, y)       Base
+   ==================  ===========  =====
+   L_I > 0, L_Q > 0    (L_I, L_Q)   0
+   L_I < 0, L_Q > 0    (L_Q, -L_I)  16
+   L_I < 0, L_Q < 0    (-L_I, -L_Q) 32
+   L_I > 0, L_Q < 0    (-L_Q, L_I)  48
+   ==================  ===========  =====
+
+2. With m = min(x, y) and M = max(x, y), count k, the number of j in 1 to 7
+   with 32 m >= T_j M, where T = (3, 6, 10, 13, 17, 21, 27).
+3. If y < x the sector is base + k, otherwise base + 15 - k.
+
+The constants T_j / 32 lie between tan(j pi / 32) and the next ratio m / M
+of odd levels, so the comparison equals the exact angle for all 256 codes.
+The reference model checks this exhaustively.
+
+5. Phase estimator
+==================
+
+5.1 Ramp subtraction and fourth power
+-------------------------------------
+
+Each lane n of cycle t has the ramp r_n(t), the NCO phase of that symbol at
+8 bits (section 7.2). The corrected fourth-power angle is
+
+    q = (4 s - r) mod 64
+
+which is four times the corrected angle, modulo one turn, in units of 1/64
+turn. The lane vector is cx = round(127 cos(2 pi q / 64)) and
+cy = round(127 sin(2 pi q / 64)), rounded half away from zero, and is zero
+when v(t) = 0.
+
+5.2 Sums and window
+-------------------
+
+The tree adds the 32 lane vectors into the cycle sum X(t), Y(t). The block
+sum of block b is BX(b) = X(2b) + X(2b+1), likewise BY, and its count is
+n(b) = v(2b) + v(2b+1).
+
+The cumulative sums are CX(b) = (CX(b-1) + BX(b)) mod 2^19, likewise CY,
+and CN(b) = (CN(b-1) + n(b)) mod 2^8, with every cumulative value of a block
+before 0 taken as zero. They are written to the sum RAM at address
+(b mod 32) at edge 2b + 8, in every block, idle or not.
+
+With W the window length in force for block b (section 5.5), the window
+sum is WX(b) = CX(b) - CX(b - W), read as a 19-bit signed value, likewise
+WY, and the window count is WN(b) = (CN(b) - CN(b - W)) mod 2^8. The value
+of block b - W is read from the sum RAM at edge 2b + 7, and reads as zero
+while b < W. The window ending at block b is centred on block
+k = b - A, where A = floor((W - 1) / 2). An even length therefore takes one
+more block before the centre than after it.
+
+5.3 Angle
+---------
+
+The window sum is negated, which removes the half turn that the fourth
+power puts on every QPSK point. The vectoring CORDIC then finds the angle
+of (x0, y0) = (-WX, -WY):
+
+1. Pre-rotation: if x0 < 0 then (x, y) = (-x0, -y0) and z = 8192, else
+   (x, y) = (x0, y0) and z = 0.
+2. Iterations i = 0 to 11: if y >= 0 then x' = x + (y >>> i),
+   y' = y - (x >>> i), z' = z + A_i, else x' = x - (y >>> i),
+   y' = y + (x >>> i), z' = z - A_i. Here
+   A = (2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5, 3, 1), which is
+   round(2^14 atan(2^-i) / 2 pi). x and y are 21-bit signed and z wraps
+   modulo 2^14.
+
+5.4 Bias removal and unwrap
+---------------------------
+
+The sector is a floor, so on average it lies half a sector (1/128 turn)
+below the symbol's angle, and four times that is 1/32 turn of the CORDIC
+angle. The bias step adds it back and rounds to 10 bits:
+
+    a = ((z + 512 + 8) mod 2^14) >>> 4
+
+a is four times the carrier phase in units of 2^-10 turn. The unwrap
+chooses the quarter turn m (0 to 3) that puts the estimate nearest the
+previous estimate p:
+
+    m = ((p - a + 512) mod 4096) >>> 10
+    e = (a + 1024 m) mod 4096
+
+so the change e - p, read as signed, lies in -511 to 512. When the window
+count WN(b) is zero the window is empty and e = p. The register p takes e
+in every block and is zero after reset.
+
+5.5 Window length
+-----------------
+
+The window length W is 1 to 21 (the ring clamps other values, interface
+document section 4). The length in force for block b is the value of the
+active configuration (section 9) after edge 2b + 6. When it differs from
+the length of block b - 1, the PI update is held for the blocks b to
+b + W - 1 (section 7.1), and a further change in that time restarts the
+hold.
+
+6. Memories
+===========
+
+6.1 Word layouts
+----------------
+
+The six memories are the kit's register files behind the wrappers
+``cpr_ram_64x64`` and ``cpr_ram_32x46``. Each has one write port and one
+read port, both on ``clk``. The following table gives the words.
+
+============  ================  ================================================================
+Instance      Macro             Word
+============  ================  ================================================================
+u_sym_ram0-3  fakeregfile_64x64 RAM g holds lanes 8g to 8g+7; lane 8g+i in bits 8i+7 to 8i,
+                                I in the low nibble (as on ``eq_data``)
+u_sum_ram     fakeregfile_32x46 [18:0] CX, [37:19] CY, [45:38] CN
+u_est_ram     fakeregfile_32x46 [15:0] phi(2k) >> 4, [29:16] f of block k, [41:30] estimate e,
+                                [42] v(2k), [43] tag, [45:44] unused, held at zero
+============  ================  ================================================================
+
+6.2 Access schedule
+-------------------
+
+The symbol RAMs are written at edge t + 1 at address (t mod 64) when
+v(t) = 1, and read in time for the output at edge t + 44. A read and a
+write never meet on one address, because the distance between them is
+about 40 entries.
+
+The sum RAM is written at edge 2b + 8 at address (b mod 32) and read at
+edge 2b + 7 at address ((b - W) mod 32). Its write control and block
+counter are never clock gated, so no entry is stale when traffic restarts
+after an idle spell.
+
+The estimate RAM has one write port and two writes for every block. The
+following table gives the schedule for block k, whose window ends at block
+j = k + A.
+
+==============  ================================================  ===============================
+Edge            Access                                            Bits written
+==============  ================================================  ===============================
+2k + 3 (odd)    write at (k mod 32), every block                  [15:0], [29:16], [42], tag 0
+2j + 16 (even)  write at (k mod 32), every block                  [41:30], tag 1
+2k + 38         read at (k mod 32)                                none
+==============  ================================================  ===============================
+
+NCO-state writes fall on odd edges and estimate writes on even edges, so
+the port never sees two writes in one cycle. Since A is at most 10, the
+estimate write of block k comes at edge 2k + 36 at the latest, before the
+read at 2k + 38. If an estimator stage is added, the estimate write must be
+moved by a whole number of blocks to stay on an even edge.
+
+At the read the derotator takes the stored estimate when the tag is set,
+and otherwise the estimate that it used for the previous block (zero after
+reset). A clear tag follows a window change that skipped the block's
+centre.
+
+7. Frequency loop
+=================
+
+7.1 PI filter
+-------------
+
+The phase difference of window-end block b is d(b) = e(b) - p, read as a
+12-bit signed value (p is the previous estimate, so d lies in -511 to 512,
+and d = 0 for an empty window). With D = d 2^12, the PI update is
+
+    I' = sat24(I + (D >>> ki))
+    f' = sat14((I' + (D >>> kp)) >>> 10)
+
+where kp and ki are the 4-bit gain shifts of the active configuration after
+edge 2b + 17, sat24 clamps to -2^23 to 2^23 - 1 and sat14 to -8192 to
+8191. The update is skipped, and I and the PI result keep their values,
+when the hold bit of the active configuration after edge 2b + 17 is set or
+during a window-change hold (section 5.5). D >>> 0 is the full gain, which
+corrects in one block the frequency offset that a drift d per block of 64
+symbols implies.
+
+7.2 NCO and ramps
+-----------------
+
+The frequency register f loads the PI result at edge 2b + 19 when the PI
+updated for window-end block b. Its value after edge 2b' - 1 is the
+frequency of block b', written f(t) for both of its cycles, so a PI result
+first applies ten blocks after its window-end block. f is zero after reset.
+
+The NCO phase of cycle t is phi(t), with phi(0) = 0 and
+
+    phi(t + 1) = (phi(t) + 32 v(t) f(t)) mod 2^20
+
+The NCO register is a single 20-bit add with a hold mux, its hold select
+taken from the registered ``eq_valid``. The ramp of lane n in cycle t is
+
+    r_n(t) = ((phi(t) + n f(t)) mod 2^20) >>> 12
+
+formed centrally at edge t and copied into each lane group at edge t + 1.
+
+7.3 Range
+---------
+
+One LSB of f is 2^-20 turn per symbol, 34.3 kHz at 36 GBd, so f covers
+about -281 MHz to +281 MHz. The unwrap tracks a residual drift of at most
+1/8 turn a block, which is about 70 MHz at full load, so acquisition from a
+larger offset is not specified.
+
+8. Derotator
+============
+
+8.1 Phase
+---------
+
+For cycle t = 2k + c (c is 0 or 1) of block k the derotator reads the
+estimate RAM word of block k and forms, for lane n,
+
+    Phi = (16 phi16 + 32 c v0 f + n f) mod 2^20
+    psi = ((Phi + 256 e) mod 2^20) >>> (20 - P)
+
+where phi16, f and v0 are the stored NCO phase, frequency and first-cycle
+valid, and e is the estimate chosen in section 6.2. The derotation angle is
+(psi + 1/2) 2^-P turn.
+
+8.2 Sine and cosine
+-------------------
+
+A quarter-wave table of Q = 2^(P-2) entries holds
+T[i] = round(255 sin(2 pi (i + 1/2) / 2^P)), rounded half up, for i = 0 to
+Q - 1, so no entry falls on a quarter turn and the largest is 255. With
+the quadrant u = psi >>> (P - 2) and index i = psi mod Q, the following
+table gives cosine C and sine S.
+
+========  =============  =============
+u         C              S
+========  =============  =============
+0         T[Q-1-i]       T[i]
+1         -T[i]          T[Q-1-i]
+2         -T[Q-1-i]      -T[i]
+3         T[i]           -T[Q-1-i]
+========  =============  =============
+
+8.3 Rotation, rounding and saturation
+-------------------------------------
+
+The derotator rotates the levels, not the codes, so opposite points stay
+opposite and no offset turns with the carrier. With L_I = 2 c_I + 1 and
+L_Q = 2 c_Q + 1,
+
+    SI = L_I C + L_Q S
+    SQ = L_Q C - L_I S
+
+and each output is sat6(round(SX / 128)), where round takes the nearest
+integer with ties away from zero and sat6 clamps to -32 to 31. The gain is
+255/128 per level unit, so one LSB of ``fec_data`` is 0.502 level units, a
+noise-free QPSK point at (7, 7) comes out near (14, 14), and points of
+magnitude above about 16 level units saturate when rotated onto an axis.
+
+9. Configuration crossing
+=========================
+
+The register ring on ``ring_clk`` holds the configuration (window length,
+gain shifts and hold bit). The main domain uses an active copy, which
+changes only at block boundaries.
+
+9.1 Ring to main
+----------------
+
+The ring side owns a request flop, a 14-bit send register and a pending
+flag. A send starts at a ring edge at which the request and the
+synchronised acknowledge are both low and a send is due: the send register
+loads the configuration as it stands after that edge (including an update
+at that edge), the request rises and the pending flag clears. A send is due
+when the pending flag is set, on ``ring_update``, or on the first ring edge
+at which the synchronised main-domain ready flag is seen rising (the main
+domain has left reset). A send that is due while the request or the
+acknowledge is high sets the pending flag instead, so the last update
+always reaches the main domain. The pending flag is set by the ring reset,
+so the defaults are sent once after it. The request falls at the first ring
+edge at which the synchronised acknowledge is high.
+
+The main side passes the request through a two-flop synchroniser. At the
+main edge at which the synchronised request is high and the acknowledge
+flop is low, it loads the send register into its pending copy and sets the
+acknowledge flop and a pending flag. The acknowledge flop follows the
+synchronised request otherwise, falling at the edge after the synchronised
+request falls. At each block boundary edge (an even edge) at which the
+pending flag was already set before the edge, the active configuration
+takes the pending copy and the flag clears.
+
+A signal that changes at a ring edge is first seen by the main domain's
+first synchroniser flop at the first ``clk`` edge strictly after it, and
+the reverse holds for main-domain signals seen by the ring domain. From a
+ring edge at which ``ring_update`` is sampled, with the crossing idle and
+E1 the first main edge after that ring edge, the pending copy loads at
+edge E1 + 2 and the new values reach the active configuration at the first
+even edge after it. The reference model computes this from the edge times of
+each test.
+
+9.2 Main to ring
+----------------
+
+Status crosses back by a second four-phase handshake. The main side loads
+its status register with the frequency register f and the latest estimate
+e, and raises its request, whenever the request and the synchronised ring
+acknowledge are both low. The ring side loads its shadow at the ring edge
+at which its synchronised request is high and its acknowledge flop is low,
+and ``ring_capture`` copies the shadow into the ring's shift register.
+
+9.3 Register-level description
+------------------------------
+
+The crossings are specified at register level, because the reference model
+reproduces them edge for edge. The following table gives the ring-domain
+registers. All are cleared by the ring reset to the value shown. A signal
+name with ``_s1`` and ``_s2`` is the two-flop synchroniser of the named
+main-domain flop, and ``ready_s3`` is ``ready_s2`` one edge later.
+
+=================  =======  =====================================================================
+Register           Reset    Next value at each ``ring_clk`` edge
+=================  =======  =====================================================================
+cfg                default  cfg_next = ring_update ? clamp(sr[13:0]) : cfg
+sr                 0        ring_capture ? {shadow, cfg} : ring_shift ? {ring_si, sr[39:1]} : sr
+req                0        1 if idle and due; 0 if req and ack_s2; else req
+send               default  cfg_next if idle and due; else send
+pend               1        0 if idle and due; 1 if due; else pend
+shadow             0        st_data if st_req_s2 and not st_ack; else shadow
+st_ack             0        st_req_s2
+=================  =======  =====================================================================
+
+Here idle = not req and not ack_s2, and due = pend or ``ring_update`` or
+(ready_s2 and not ready_s3). The following table gives the main-domain
+registers. All are cleared by the main reset.
+
+=================  =======  =====================================================================
+Register           Reset    Next value at each ``clk`` edge
+=================  =======  =====================================================================
+ready              0        1
+ack                0        req_s2
+pend_copy          default  send if req_s2 and not ack; else pend_copy
+pend_flag          0        1 if req_s2 and not ack; 0 at an even edge; else pend_flag
+active             default  pend_copy at an even edge when pend_flag is 1; else active
+st_req             0        1 if not st_req and not st_ack_s2; 0 if st_req and st_ack_s2
+st_data            0        {e, f} when st_req rises; else st_data
+=================  =======  =====================================================================
+
+Here an even edge is one that captures an even cycle, e is the unwrap
+register p and f the frequency register, both as they stand before the
+edge. The window-change hold is a counter h, zero after reset: at
+window-end block b it becomes W(b) when W(b) differs from W(b - 1) (the
+default 21 before block 0), and otherwise max(h - 1, 0). The PI update of
+block b is held while h is above zero after that step.
+
+10. Clocks, resets and modes
+============================
+
+10.1 Clocks
+-----------
+
+=============  ==========  ==========  ============================================
+Clock          Period      Mode        Notes
+=============  ==========  ==========  ============================================
+``clk``        889 ps      func        Main datapath, slow corner SS 0.63 V 100 C
+``clk``        10 ns       shift       Scan shift
+``ring_clk``   10 ns       func, shift Asynchronous to ``clk``
+=============  ==========  ==========  ============================================
+
+10.2 Resets
+-----------
+
+Each reset is synchronised in its own domain by ``cpr_reset_sync``, which
+passes the pin through two plain flops as data, for assertion as well as
+release. Every other flop is reset synchronously from the second flop, so
+all flops reset on one edge and every flop is a scan flop. The synchronised
+reset is also ORed into every clock gate enable, so that it reaches flops
+whose gates are closed. In test mode the synchronisers are bypassed and the
+pin acts directly.
+
+The internal main reset is asserted from the second ``clk`` edge after
+``rst_n`` falls and released at the second edge after it rises, and the
+third edge after the rise is edge 0. When the pin changes close to an edge,
+each of these may come one edge later. The ring reset behaves alike on
+``ring_clk``. The minimum length of each reset and the behaviour of each
+domain while the other is in reset are given in the interface document.
+
+10.3 Clock gating
+-----------------
+
+Clock gates are the kit's integrated clock gate with test enable, behind
+``cpr_clock_gate``. Each pipeline stage of each lane group has a gate
+enabled by the valid bit of that stage, and the block-rate stages of the
+estimator have gates enabled once a block. The sum RAM write control, the
+cycle and block counters, the synchronisers and the ring are not gated.
+With ``eq_valid`` low and the loop held, only the counters, the cumulative
+sum registers and the crossings run.
+
+10.4 Modes
+----------
+
+In ``shift`` mode ``test_mode`` and ``scan_en`` are 1, both clocks run at
+10 ns, the clock gates pass the clock through their test enable and the
+reset synchronisers are bypassed. Chains 0 to 15 hold the main-domain flops
+by location and chain 16 the ring-domain flops. Synchroniser flops are not
+in any chain.
+
+11. Floorplan
+=============
+
+The block is laid out in columns from west to east, following the data.
+Each lane is a horizontal slice at the height of its pins, lane 0 at the
+south, and lane groups of eight share a clock gate branch, enable copies
+and a symbol RAM. The following table gives the bands.
+
+===========================  =====  =================================================================
+Band                         Width  Contents
+===========================  =====  =================================================================
+West                         20%    Input flops, sector decoders, ramp subtraction, vectors, first tree
+                                    levels
+Centre                       30%    Symbol RAMs in two staggered columns beside their lane groups;
+                                    tree, window, CORDIC, unwrap, PI, NCO and ramps at mid height,
+                                    with the sum and estimate RAMs; ring and crossings at the north
+East                         50%    Derotator slices and output flops
+===========================  =====  =================================================================
+
+The ramp leaves the centre westward and the estimate eastward, each from a
+central register into a lane-group register, so no net spans the height in
+one cycle. Macros keep N or FN orientation, since their pins are on M4
+along one edge. Signals use M1 to M7, and M8 and M9 carry power only. The
+supply pins are the M9 straps. The outline is 1.6 times as wide as it is
+tall, sized at 53% utilization of the core with the macros counted.
+
+12. Size
+========
+
+The size and the chosen ``PHASE_BITS`` are recorded here from the first
+synthesis (section to be completed from the synthesis run).
