@@ -481,7 +481,10 @@ The crossings are specified at register level, because the reference model
 reproduces them edge for edge. The following table gives the ring-domain
 registers. All are cleared by the ring reset to the value shown. A signal
 name with ``_s1`` and ``_s2`` is the two-flop synchroniser of the named
-main-domain flop, and ``ready_s3`` is ``ready_s2`` one edge later.
+main-domain flop, and ``ready_s3`` is ``ready_s2`` one edge later and is
+cleared by the reset. The synchroniser flops themselves have no reset and
+keep sampling through a reset of their own domain, which costs nothing
+because they settle within two edges.
 
 =================  =======  =====================================================================
 Register           Reset    Next value at each ``ring_clk`` edge
