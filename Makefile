@@ -1,0 +1,123 @@
+#==============================================================================
+# Makefile  Model, bench, flow and sign-off targets for Outwash-CPR
+#==============================================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+VARIANT    ?= base
+PHASE_BITS ?= 10
+CORES      := 8
+
+BUILD   := $(CURDIR)/build
+WORK    := $(BUILD)/flow
+RESULTS := $(WORK)/results/asap7/outwash_cpr/$(VARIANT)
+LOGS    := $(WORK)/logs/asap7/outwash_cpr/$(VARIANT)
+REPORTS := $(WORK)/reports/asap7/outwash_cpr/$(VARIANT)
+VIEWS   := $(BUILD)/views
+CONFIG  := signoff/outwash_cpr.toml
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command
+# line. DFFHQx4 is barred because it has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
+  NUM_CORES=$(CORES) PHASE_BITS=$(PHASE_BITS) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
+
+CHECK = FLOW_SDC=$(CURDIR)/flow/constraints/outwash_cpr.sdc RESULTS_DIR=$(RESULTS) \
+  FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit
+
+.PHONY: cases bench synth floorplan place cts route final views signoff \
+        ci-place early check-floorplan clean-flow
+
+#==============================================================================
+# Model and bench
+#==============================================================================
+
+cases:
+	python3 model/gen_cases.py
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(CORES)
+
+#==============================================================================
+# Flow stages
+#==============================================================================
+
+# Each stage ends with a check of its database: unconstrained endpoints,
+# constraints that match nothing, illegal macros and unconnected supplies
+# fail the target.
+synth:
+	$(ORFS) synth
+	STAGE=synth $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_synth.log
+	flow/scripts/check_log.sh $(LOGS)/check_synth.log
+
+floorplan: synth
+	$(ORFS) floorplan
+	STAGE=floorplan $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	flow/scripts/check_log.sh $(LOGS)/check_floorplan.log
+
+place: floorplan
+	$(ORFS) place
+	STAGE=place $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_place.log
+	flow/scripts/check_log.sh $(LOGS)/check_place.log
+
+cts: place
+	$(ORFS) cts
+	STAGE=cts $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_cts.log
+	flow/scripts/check_log.sh $(LOGS)/check_cts.log
+
+route: cts
+	$(ORFS) route
+	STAGE=route $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_route.log
+	flow/scripts/check_log.sh $(LOGS)/check_route.log
+
+final: route
+	$(ORFS) finish
+	STAGE=final $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_final.log
+	flow/scripts/check_log.sh $(LOGS)/check_final.log
+
+# CI stops after global placement, which it may run without timing to stay
+# near 20 minutes.
+ci-place: VARIANT   = ci
+ci-place: FLOW_ARGS = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+ci-place: floorplan
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	STAGE=global_place $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_global_place.log
+	flow/scripts/check_log.sh $(LOGS)/check_global_place.log
+
+#==============================================================================
+# Views
+#==============================================================================
+
+views: final
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/outwash_cpr.gds
+	cp $(RESULTS)/6_final.v   $(VIEWS)/outwash_cpr.v
+	cp flow/constraints/outwash_cpr.sdc $(VIEWS)/outwash_cpr.sdc
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEWS=$(VIEWS) $(CHECK) flow/scripts/write_views.tcl \
+	    > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+#==============================================================================
+# Sign-off and floorplan checks
+#==============================================================================
+
+signoff: final
+	signoff run $(CONFIG) -j $(CORES)
+
+early:
+	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(CORES)
+
+FLOORPLAN_DB ?= $(RESULTS)/3_3_place_gp.odb
+SETTINGS     := CORE_TARGET_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+
+check-floorplan:
+	mkdir -p $(LOGS)
+	$(ORFS) $(addprefix print-,$(SETTINGS)) > $(LOGS)/floorplan_settings.txt
+	DATABASE=$(FLOORPLAN_DB) SETTINGS=$(LOGS)/floorplan_settings.txt \
+	  openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_targets.log
+	grep -q 'check_floorplan: 0 misses' $(LOGS)/check_floorplan_targets.log
+
+clean-flow:
+	rm -rf $(WORK)/results/asap7/outwash_cpr/$(VARIANT) $(LOGS) $(REPORTS) $(WORK)/objects/asap7/outwash_cpr/$(VARIANT)

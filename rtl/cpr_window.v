@@ -1,0 +1,166 @@
+// =============================================================================
+// cpr_window.v  Block sums, cumulative sums and window sum
+// =============================================================================
+
+module cpr_window (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        scan_en,
+    input  wire [5:0]  cycle,
+    input  wire [5:0]  age,
+    input  wire [12:0] cycle_x,
+    input  wire [12:0] cycle_y,
+    input  wire        cycle_valid,
+    input  wire [4:0]  window_length,
+    output reg  [18:0] window_x,
+    output reg  [18:0] window_y,
+    output reg         window_valid,
+    output reg         window_hold,
+    output reg  [3:0]  centre_offset
+);
+
+wire       odd_edge    = cycle[0];
+wire [4:0] block_index = cycle[5:1];
+
+wire even_clk;
+wire odd_clk;
+
+cpr_clock_gate u_even_gate (
+    .clk     (clk),
+    .rst     (rst),
+    .enable  (~odd_edge),
+    .scan_en (scan_en),
+    .gclk    (even_clk)
+);
+
+cpr_clock_gate u_odd_gate (
+    .clk     (clk),
+    .rst     (rst),
+    .enable  (odd_edge),
+    .scan_en (scan_en),
+    .gclk    (odd_clk)
+);
+
+// =============================================================================
+// Block sum
+// =============================================================================
+
+// The tree stages hold their last value while idle, so an idle cycle's sum is
+// removed here.
+wire [12:0] masked_x = cycle_valid ? cycle_x : 13'd0;
+wire [12:0] masked_y = cycle_valid ? cycle_y : 13'd0;
+
+reg [12:0] first_x;
+reg [12:0] first_y;
+reg        first_valid;
+reg [13:0] block_x;
+reg [13:0] block_y;
+reg [1:0]  block_count;
+
+// First cycle, edge 2b + 6
+always @(posedge even_clk) begin
+    if (rst) begin
+        first_x     <= 13'd0;
+        first_y     <= 13'd0;
+        first_valid <= 1'b0;
+    end else begin
+        first_x     <= masked_x;
+        first_y     <= masked_y;
+        first_valid <= cycle_valid;
+    end
+end
+
+// Both cycles, edge 2b + 7
+always @(posedge odd_clk) begin
+    if (rst) begin
+        block_x     <= 14'd0;
+        block_y     <= 14'd0;
+        block_count <= 2'd0;
+    end else begin
+        block_x     <= {first_x[12], first_x} + {masked_x[12], masked_x};
+        block_y     <= {first_y[12], first_y} + {masked_y[12], masked_y};
+        block_count <= {1'b0, first_valid} + {1'b0, cycle_valid};
+    end
+end
+
+// =============================================================================
+// Cumulative sums and the sum RAM
+// =============================================================================
+
+reg [18:0] cumulative_x;
+reg [18:0] cumulative_y;
+reg [7:0]  cumulative_count;
+
+wire [18:0] total_x     = cumulative_x + {{5{block_x[13]}}, block_x};
+wire [18:0] total_y     = cumulative_y + {{5{block_y[13]}}, block_y};
+wire [7:0]  total_count = cumulative_count + {6'd0, block_count};
+
+// Written at edge 2b + 8, read for block b - W at edge 2b + 7
+wire [4:0]  write_address = block_index - 5'd4;
+wire [4:0]  read_address  = block_index - 5'd3 - window_length;
+wire [45:0] stored;
+
+cpr_ram_32x46 u_sum_ram (
+    .clk           (clk),
+    .write_enable  (~odd_edge & ~rst),
+    .write_address (write_address),
+    .write_data    ({total_count, total_y, total_x}),
+    .write_mask    ({46{1'b1}}),
+    .read_enable   (odd_edge & ~rst),
+    .read_address  (read_address),
+    .read_data     (stored)
+);
+
+// =============================================================================
+// Window sum, edge 2b + 8
+// =============================================================================
+
+// Entries older than block 0 read as zero, whatever the RAM holds.
+wire [5:0]  window_end   = {window_length, 1'b0} + 6'd8;
+wire        before_start = age < window_end;
+wire [18:0] oldest_x     = before_start ? 19'd0 : stored[18:0];
+wire [18:0] oldest_y     = before_start ? 19'd0 : stored[37:19];
+wire [7:0]  oldest_count = before_start ? 8'd0 : stored[45:38];
+wire [7:0]  window_count = total_count - oldest_count;
+
+// Window change hold, counted from block 0
+reg  [4:0] hold_count;
+reg  [4:0] previous_length;
+
+wire       started        = age >= 6'd8;
+wire       length_changed = window_length != previous_length;
+wire [4:0] hold_remaining = (hold_count == 5'd0) ? 5'd0 : hold_count - 5'd1;
+wire [4:0] hold_next      = length_changed ? window_length : hold_remaining;
+
+// Centre of the window, (W - 1) / 2 blocks back
+wire [4:0] length_less_one = window_length - 5'd1;
+
+always @(posedge even_clk) begin
+    if (rst) begin
+        cumulative_x     <= 19'd0;
+        cumulative_y     <= 19'd0;
+        cumulative_count <= 8'd0;
+        window_x         <= 19'd0;
+        window_y         <= 19'd0;
+        window_valid     <= 1'b0;
+        window_hold      <= 1'b0;
+        centre_offset    <= 4'd0;
+        hold_count       <= 5'd0;
+        previous_length  <= 5'd21;
+    end else begin
+        cumulative_x     <= total_x;
+        cumulative_y     <= total_y;
+        cumulative_count <= total_count;
+        window_x         <= total_x - oldest_x;
+        window_y         <= total_y - oldest_y;
+        window_valid     <= window_count != 8'd0;
+        window_hold      <= started & (hold_next != 5'd0);
+        centre_offset    <= length_less_one[4:1];
+        if (started) begin
+            hold_count      <= hold_next;
+            previous_length <= window_length;
+        end
+    end
+end
+
+endmodule

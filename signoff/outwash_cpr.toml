@@ -1,0 +1,118 @@
+# =============================================================================
+# outwash_cpr.toml  Sign-off configuration for the Outwash-CPR macro
+# =============================================================================
+
+include  = "signoff/outwash_cpr.limits.toml"
+design   = "design.json"
+patience = 4
+
+[vars]
+variant = "base"
+stage   = "6_final"
+
+[files]
+synth = "build/flow/results/asap7/outwash_cpr/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/outwash_cpr/$variant/$stage.odb"
+gds   = "build/flow/results/asap7/outwash_cpr/$variant/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/outwash_cpr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/outwash_cpr.sdc"]
+
+# -----------------------------------------------------------------------------
+# Register files
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each passed as data through its own cpr_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.req", "u_ring.st_ack"]
+reason = "ring-domain request and status acknowledge, each through a cpr_sync pair on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.ack", "u_ring.ready", "u_ring.st_req"]
+reason = "main-domain acknowledge, ready flag and status request, each through a cpr_sync pair on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.send"]
+reason = "the send register holds still while the request is high, and pend_copy loads it only through the clock gate that the synchronised request opens"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.st_data"]
+reason = "st_data holds still while the status request is high, and the shadow loads it only when the synchronised request is seen"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+mode     = "func"
+
+# Flip-chip bumps of 16 um sit on a staggered grid, each rail about 55 um
+# apart, four rows 31 um apart. Each bump feeds the M9 strap under it at three
+# points across the pad. The x positions are the strap centres of the
+# floorplan at PHASE_BITS = 10, and move with the outline.
+[power.sources]
+VDD = [
+  ["M9", 30.96, 14.0], ["M9", 30.96, 20.0], ["M9", 30.96, 26.0],
+  ["M9", 117.36, 14.0], ["M9", 117.36, 20.0], ["M9", 117.36, 26.0],
+  ["M9", 74.16, 45.0], ["M9", 74.16, 51.0], ["M9", 74.16, 57.0],
+  ["M9", 160.56, 45.0], ["M9", 160.56, 51.0], ["M9", 160.56, 57.0],
+  ["M9", 30.96, 76.0], ["M9", 30.96, 82.0], ["M9", 30.96, 88.0],
+  ["M9", 117.36, 76.0], ["M9", 117.36, 82.0], ["M9", 117.36, 88.0],
+  ["M9", 74.16, 107.0], ["M9", 74.16, 113.0], ["M9", 74.16, 119.0],
+  ["M9", 160.56, 107.0], ["M9", 160.56, 113.0], ["M9", 160.56, 119.0],
+]
+VSS = [
+  ["M9", 70.96, 14.0], ["M9", 70.96, 20.0], ["M9", 70.96, 26.0],
+  ["M9", 157.36, 14.0], ["M9", 157.36, 20.0], ["M9", 157.36, 26.0],
+  ["M9", 27.76, 45.0], ["M9", 27.76, 51.0], ["M9", 27.76, 57.0],
+  ["M9", 114.16, 45.0], ["M9", 114.16, 51.0], ["M9", 114.16, 57.0],
+  ["M9", 70.96, 76.0], ["M9", 70.96, 82.0], ["M9", 70.96, 88.0],
+  ["M9", 157.36, 76.0], ["M9", 157.36, 82.0], ["M9", 157.36, 88.0],
+  ["M9", 27.76, 107.0], ["M9", 27.76, 113.0], ["M9", 27.76, 119.0],
+  ["M9", 114.16, 107.0], ["M9", 114.16, 113.0], ["M9", 114.16, 119.0],
+]
