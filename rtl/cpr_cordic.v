@@ -94,7 +94,7 @@ cpr_clock_gate u_even_gate (
 );
 
 // Results of the first iteration of each stage
-wire [21*6-1:0] first_x;
+wire [21*5-1:0] first_x;
 wire [21*6-1:0] first_y;
 wire [14*6-1:0] first_z;
 
@@ -145,9 +145,12 @@ generate
         wire [20:0] y  = stage_y[21 * (stage - 1) +: 21];
         wire [13:0] z  = stage_z[14 * (stage - 1) +: 14];
 
-        assign first_x[21 * stage +: 21] = rotate_x(x, y, 2 * stage);
         assign first_y[21 * stage +: 21] = rotate_y(x, y, 2 * stage);
         assign first_z[14 * stage +: 14] = rotate_z(z, ~y[20], 2 * stage);
+
+        if (stage < 5) begin : g_x
+            assign first_x[21 * stage +: 21] = rotate_x(x, y, 2 * stage);
+        end
     end
 endgenerate
 
@@ -161,7 +164,6 @@ generate
     for (stage = 0; stage < 6; stage = stage + 1) begin : g_stage
         localparam SHIFT = 2 * stage + 1;
 
-        wire [20:0] x_first = first_x[21 * stage +: 21];
         wire [20:0] y_first = first_y[21 * stage +: 21];
         wire [13:0] z_next  = rotate_z(first_z[14 * stage +: 14], ~y_first[20], SHIFT);
 
@@ -177,6 +179,8 @@ generate
         reg [FLAG_BITS-1:0] flags;
 
         if (stage < 5) begin : g_vector
+            wire [20:0] x_first = first_x[21 * stage +: 21];
+
             reg [20:0] x;
             reg [20:0] y;
 

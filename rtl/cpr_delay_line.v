@@ -6,7 +6,6 @@ module cpr_delay_line (
     input  wire         clk,
     input  wire         rst,
     input  wire         scan_en,
-    input  wire [5:0]   cycle,
     input  wire         write_enable,
     input  wire [255:0] write_data,
     input  wire [3:0]   read_enable,
@@ -15,10 +14,22 @@ module cpr_delay_line (
 );
 
 // Cycle t is written at edge t + 1 and read at edge t + 41, 40 entries
-// behind the write.
-wire [5:0]   write_address = cycle - 6'd1;
-wire [5:0]   read_address  = cycle + 6'd23;
+// behind the write. Both addresses are counters of their own, so that the
+// macro pins are driven from flops. After edge e they hold e and e - 40, and
+// their reset values stand for edge -1.
+reg  [5:0]   write_address;
+reg  [5:0]   read_address;
 wire [255:0] read_data;
+
+always @(posedge clk) begin
+    if (rst) begin
+        write_address <= 6'd63;
+        read_address  <= 6'd23;
+    end else begin
+        write_address <= write_address + 6'd1;
+        read_address  <= read_address + 6'd1;
+    end
+end
 
 // =============================================================================
 // Symbol RAMs, one a lane group

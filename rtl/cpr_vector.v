@@ -30,12 +30,24 @@ localparam [135:0] COSINE = {
     8'd98,  8'd106, 8'd112, 8'd117, 8'd122, 8'd125, 8'd126, 8'd127
 };
 
+// The table is a net array, not a part-select of the constant, so that
+// synthesis builds logic rather than a ROM that swallows the angle register.
+wire [7:0] cosine_table [0:16];
+
+genvar step;
+
+generate
+    for (step = 0; step < 17; step = step + 1) begin : g_step
+        assign cosine_table[step] = COSINE[8 * step +: 8];
+    end
+endgenerate
+
 // Vector at one of 64 angles
 wire [1:0] quadrant   = angle[5:4];
 wire [4:0] near       = {1'b0, angle[3:0]};
 wire [4:0] far        = 5'd16 - near;
-wire [7:0] near_level = COSINE[8 * near +: 8];
-wire [7:0] far_level  = COSINE[8 * far +: 8];
+wire [7:0] near_level = cosine_table[near];
+wire [7:0] far_level  = cosine_table[far];
 
 wire [7:0] x_magnitude = quadrant[0] ? far_level : near_level;
 wire [7:0] y_magnitude = quadrant[0] ? near_level : far_level;

@@ -382,6 +382,18 @@ cpr_loop u_loop (
 localparam [45:0] STATE_MASK    = {2'b11, 1'b1, 1'b1, 12'h000, 14'h3fff, 16'hffff};
 localparam [45:0] ESTIMATE_MASK = {2'b00, 1'b1, 1'b0, 12'hfff, 14'h0000, 16'h0000};
 
+// The port select is a copy of the low cycle bit, toggled on its own, so
+// that its 100 or so loads stay off the counter net that spans the block.
+reg port_odd;
+
+always @(posedge clk) begin
+    if (rst) begin
+        port_odd <= 1'b0;
+    end else begin
+        port_odd <= ~port_odd;
+    end
+end
+
 wire [4:0]  block_index      = cycle[5:1];
 wire [4:0]  state_address    = block_index - 5'd1;
 wire [4:0]  estimate_address = block_index - 5'd8 - {1'b0, centre_offset};
@@ -393,10 +405,10 @@ wire [45:0] stored;
 cpr_ram_32x46 u_est_ram (
     .clk           (clk),
     .write_enable  (~rst),
-    .write_address (odd_edge ? state_address : estimate_address),
-    .write_data    (odd_edge ? state_word : estimate_word),
-    .write_mask    (odd_edge ? STATE_MASK : ESTIMATE_MASK),
-    .read_enable   (~odd_edge & ~rst),
+    .write_address (port_odd ? state_address : estimate_address),
+    .write_data    (port_odd ? state_word : estimate_word),
+    .write_mask    (port_odd ? STATE_MASK : ESTIMATE_MASK),
+    .read_enable   (~port_odd & ~rst),
     .read_address  (read_address),
     .read_data     (stored)
 );
@@ -417,7 +429,7 @@ reg  [11:0] previous_used;
 wire [11:0] chosen_estimate = stored_tag ? stored_estimate : previous_used;
 
 // Edge t + 39 is even for the second cycle of a block.
-wire        second_cycle = ~odd_edge;
+wire        second_cycle = ~port_odd;
 wire [19:0] cycle_advance = (second_cycle & stored_valid)
                           ? {stored_frequency[13], stored_frequency, 5'd0} : 20'd0;
 wire [19:0] base_next     = {stored_phase, 4'd0} + cycle_advance + {chosen_estimate, 8'd0};
@@ -497,7 +509,6 @@ cpr_delay_line u_delay_line (
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
-    .cycle         (cycle),
     .write_enable  (in_valid),
     .write_data    (in_data),
     .read_enable   (east_valid_40),
