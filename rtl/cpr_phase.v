@@ -6,6 +6,7 @@ module cpr_phase #(
     parameter LANE       = 0,
     parameter PHASE_BITS = 10
 ) (
+    input  wire                  offset_clk,
     input  wire                  clk,
     input  wire                  rst,
     input  wire [19:0]           base,
@@ -15,8 +16,23 @@ module cpr_phase #(
 
 localparam [19:0] LANE_FACTOR = LANE;
 
+// Lane offset, edge t + 40
+// The product is registered beside the lane-group copy of the base, so the
+// phase stage is a single add after the broadcast.
 wire [19:0] frequency_wide = {{6{frequency[13]}}, frequency};
-wire [19:0] lane_phase     = base + frequency_wide * LANE_FACTOR;
+
+reg [19:0] offset;
+
+always @(posedge offset_clk) begin
+    if (rst) begin
+        offset <= 20'd0;
+    end else begin
+        offset <= frequency_wide * LANE_FACTOR;
+    end
+end
+
+// Lane phase, edge t + 41
+wire [19:0] lane_phase = base + offset;
 
 always @(posedge clk) begin
     if (rst) begin

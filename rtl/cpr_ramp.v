@@ -7,24 +7,20 @@ module cpr_ramp (
     input  wire         rst,
     input  wire         scan_en,
     input  wire         eq_valid,
-    input  wire         in_valid,
     input  wire [3:0]   in_valid_group,
     input  wire [19:0]  phase,
-    input  wire [13:0]  delayed_frequency,
     input  wire [13:0]  frequency,
     output wire [191:0] lane_ramp
 );
 
 // =============================================================================
-// Central ramps, edge t
+// Central frequency copy, edge t
 // =============================================================================
 
-// Only bits 17 to 12 of each lane phase are kept, the low six bits of the
-// 8-bit ramp, which are all that the corrected angle uses.
-wire        central_clk;
-wire [17:0] advance        = in_valid ? {delayed_frequency[12:0], 5'd0} : 18'd0;
-wire [17:0] frequency_wide = {{4{frequency[13]}}, frequency};
-wire [191:0] central_next;
+// After edge t the NCO register holds the phase of cycle t and this copy its
+// frequency, so each lane group forms its own ramps in the next cycle and no
+// add sits between the NCO and the broadcast.
+wire central_clk;
 
 cpr_clock_gate u_central_gate (
     .clk     (clk),
@@ -34,37 +30,32 @@ cpr_clock_gate u_central_gate (
     .gclk    (central_clk)
 );
 
-genvar lane;
-genvar group;
-
-generate
-    for (lane = 0; lane < 32; lane = lane + 1) begin : g_lane
-        localparam [17:0] LANE_FACTOR = lane;
-
-        wire [17:0] lane_phase = phase[17:0] + advance + frequency_wide * LANE_FACTOR;
-
-        assign central_next[6 * lane +: 6] = lane_phase[17:12];
-    end
-endgenerate
-
-reg [191:0] central_ramp;
+reg [13:0] central_frequency;
 
 always @(posedge central_clk) begin
     if (rst) begin
-        central_ramp <= 192'd0;
+        central_frequency <= 14'd0;
     end else begin
-        central_ramp <= central_next;
+        central_frequency <= frequency;
     end
 end
 
 // =============================================================================
-// Lane-group copies, edge t + 1
+// Lane-group ramps, edge t + 1
 // =============================================================================
+
+// Only bits 17 to 12 of each lane phase are kept, the low six bits of the
+// 8-bit ramp, which are all that the corrected angle uses.
+wire [17:0] frequency_wide = {{4{central_frequency[13]}}, central_frequency};
+
+genvar lane;
+genvar group;
 
 generate
     for (group = 0; group < 4; group = group + 1) begin : g_group
         wire       group_clk;
-        reg [47:0] group_ramp;
+        wire [47:0] group_next;
+        reg  [47:0] group_ramp;
 
         cpr_clock_gate u_group_gate (
             .clk     (clk),
@@ -74,11 +65,17 @@ generate
             .gclk    (group_clk)
         );
 
+        for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
+            localparam [17:0] LANE_FACTOR = 8 * group + lane;
+            wire [17:0] lane_phase = phase[17:0] + frequency_wide * LANE_FACTOR;
+            assign group_next[6 * lane +: 6] = lane_phase[17:12];
+        end
+
         always @(posedge group_clk) begin
             if (rst) begin
                 group_ramp <= 48'd0;
             end else begin
-                group_ramp <= central_ramp[48 * group +: 48];
+                group_ramp <= group_next;
             end
         end
 

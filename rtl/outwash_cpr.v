@@ -241,10 +241,8 @@ cpr_ramp u_ramp (
     .rst               (rst),
     .scan_en           (scan_en),
     .eq_valid          (eq_valid),
-    .in_valid          (in_valid),
     .in_valid_group    (in_valid_group),
     .phase             (nco_phase),
-    .delayed_frequency (delayed_frequency),
     .frequency         (frequency),
     .lane_ramp         (lane_ramp)
 );
@@ -477,25 +475,20 @@ end
 
 // Lane-group copies, edge t + 40
 wire [79:0] group_base;
-wire [55:0] group_frequency;
 
 generate
     for (group = 0; group < 4; group = group + 1) begin : g_broadcast
         reg [19:0] copy_base;
-        reg [13:0] copy_frequency;
 
         always @(posedge broadcast_clk[group]) begin
             if (rst) begin
-                copy_base      <= 20'd0;
-                copy_frequency <= 14'd0;
+                copy_base <= 20'd0;
             end else begin
-                copy_base      <= rotation_base;
-                copy_frequency <= rotation_frequency;
+                copy_base <= rotation_base;
             end
         end
 
-        assign group_base[20 * group +: 20]      = copy_base;
-        assign group_frequency[14 * group +: 14] = copy_frequency;
+        assign group_base[20 * group +: 20] = copy_base;
     end
 endgenerate
 
@@ -532,11 +525,12 @@ generate
             .LANE       (lane),
             .PHASE_BITS (PHASE_BITS)
         ) u_phase (
-            .clk       (phase_clk[lane / 8]),
-            .rst       (rst),
-            .base      (group_base[20 * (lane / 8) +: 20]),
-            .frequency (group_frequency[14 * (lane / 8) +: 14]),
-            .phase     (phase)
+            .offset_clk (broadcast_clk[lane / 8]),
+            .clk        (phase_clk[lane / 8]),
+            .rst        (rst),
+            .base       (group_base[20 * (lane / 8) +: 20]),
+            .frequency  (rotation_frequency),
+            .phase      (phase)
         );
 
         cpr_sincos #(
