@@ -98,6 +98,11 @@ class Case:
         """First clk edge strictly after ring edge m."""
         return (model.ring_time(m) - model.CLK_FIRST) // model.CLK_PERIOD + 1
 
+    @staticmethod
+    def ring_after_clk(k):
+        """First ring edge strictly after clk edge k."""
+        return (model.clk_time(k) - model.RING_FIRST) // model.RING_PERIOD + 1
+
     # resets
     def reset_main(self, start, length=MAIN_RESET_EDGES):
         for k in range(start, start + length):
@@ -233,6 +238,82 @@ def write_case(case, result, directory):
 
 
 # -----------------------------------------------------------------------------
+# Words with small vector sums
+# -----------------------------------------------------------------------------
+
+def probed_angle(x0, y0, iteration, offset):
+    """Bias-removed CORDIC angle with x moved by offset after one iteration."""
+    if x0 < 0:
+        x, y, z = -x0, -y0, 8192
+    else:
+        x, y, z = x0, y0, 0
+    for i, angle in enumerate(model.CORDIC_ANGLES):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + angle
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - angle
+        if i == iteration:
+            x += offset
+        x = model.signed(x, 21)
+        y = model.signed(y, 21)
+        z &= model.MASK14
+    return model.bias_removal(z)
+
+
+def codes_by_sector(tables, magnitude=11.0):
+    """Codes of each sector whose level lies near the given magnitude."""
+    entries = [[] for _ in range(64)]
+    for code in range(256):
+        level = math.hypot(tables.level_i[code], tables.level_q[code])
+        entries[tables.sector[code]].append((abs(level - magnitude), code))
+    codes = []
+    for sector in entries:
+        nearest = min(distance for distance, _ in sector)
+        codes.append([code for distance, code in sector if distance <= nearest + 2.0])
+    return codes
+
+
+def fragile_word(rng, tables, codes, ramps, iteration, offset):
+    """A word with a small vector sum whose angle turns on a few low bits.
+
+    Lanes pair off with opposite corrected angles, which cancel, and four
+    free lanes are drawn until moving x by offset after the given CORDIC
+    iteration changes the 10-bit angle of the negated sum.
+    """
+    residues = {}
+    for lane, ramp in enumerate(ramps):
+        residues.setdefault(-ramp % 4, []).append(lane)
+    free = []
+    for lanes in residues.values():
+        if len(lanes) % 2:
+            free.append(lanes.pop())
+    while len(free) < 4:
+        lanes = max(residues.values(), key=len)
+        free += [lanes.pop(), lanes.pop()]
+
+    angles = [0] * 32
+    for residue, lanes in residues.items():
+        for first, second in zip(lanes[0::2], lanes[1::2]):
+            angles[first] = residue + 4 * int(rng.integers(16))
+            angles[second] = (angles[first] + 32) % 64
+    for _ in range(100000):
+        for lane in free:
+            angles[lane] = -ramps[lane] % 4 + 4 * int(rng.integers(16))
+        x0 = -sum(tables.vector_x[q] for q in angles)
+        y0 = -sum(tables.vector_y[q] for q in angles)
+        if probed_angle(x0, y0, iteration, offset) != probed_angle(x0, y0, iteration, 0):
+            break
+    else:
+        raise model.ModelError('no fragile sum for iteration %d' % iteration)
+
+    word = []
+    for lane, q in enumerate(angles):
+        sector = (q + ramps[lane]) % 64 // 4 + 16 * int(rng.integers(4))
+        word.append(int(rng.choice(codes[sector])))
+    return tuple(word)
+
+
+# -----------------------------------------------------------------------------
 # Runs
 # -----------------------------------------------------------------------------
 
@@ -329,7 +410,9 @@ def case_gains():
     channel = Channel(207, offset_hz=15e6, linewidth_hz=100e3, noise=0.8)
     case.traffic(case.first_edge, case.clk_edges, channel)
     m = case.write(case.first_ring, config(kp=2, ki=5), readback=False) + 1
-    m = case.write(m, config(kp=4, ki=9)) + 1
+
+    # top bit of each gain field
+    m = case.write(m, config(kp=8, ki=9)) + 1
     m = case.write(m, config(kp=4, ki=9, hold=1)) + 1
 
     # two updates one edge apart, the second while the first is being sent
@@ -428,11 +511,30 @@ def case_phases():
         case.word(second + i, word)
     case.read(225)
 
+    # Sparse words at the held NCO, eleven blocks apart, so that the window
+    # centred on each holds that word alone. Each angle turns on the low bits
+    # of x after iteration 7. The ramps come from a first simulation, since
+    # the words do not move the held NCO.
+    tail = list(range(2500, 2930, 22))
+    for k in tail:
+        case.word(k, case.garbage())
+    result = model.simulate(*case.lines())
+    tables = model.Tables()
+    codes = codes_by_sector(tables)
+    for j, k in enumerate(tail):
+        phi = result.phi[result.edge[k]]
+        frequency = result.f_reg[k - 1]
+        ramps = [((phi + lane * frequency) & model.MASK20) >> 12 for lane in range(32)]
+        offset = 4 if j % 2 == 0 else -4
+        case.word(k, fragile_word(case.rng, tables, codes, ramps, 7, offset))
+
     def expect(result):
         held = set(result.f_reg[first:first + len(sequence) + model.LATENCY])
         model.check(held == {0}, 'phases: NCO moved in the first pass')
         held = set(result.f_reg[second:second + len(sequence) + model.LATENCY])
         model.check(len(held) == 1 and 0 not in held, 'phases: no held frequency in the second pass')
+        held = set(result.f_reg[tail[0]:])
+        model.check(len(held) == 1, 'phases: NCO moved under the sparse words')
     case.expect = expect
     return case
 
@@ -466,7 +568,7 @@ def case_resets():
 
 
 def case_resets_both():
-    case = Case('resets_both', 2900, 112)
+    case = Case('resets_both', 3700, 112)
     channel = Channel(212, offset_hz=12e6, linewidth_hz=100e3, noise=0.8)
     configs = [config(window=7, kp=2, ki=6), config(window=2, kp=4, ki=8, hold=1),
                config(window=16, kp=3, ki=5), config(window=11, kp=2, ki=7)]
@@ -479,7 +581,17 @@ def case_resets_both():
         case.reset_main(Case.clk_after_ring(start - 1) + clk_offset)
         m = case.reset_ring(start, noise=True)
         readback = True
-    case.read(m)
+    m = case.read(m)
+
+    # Ring reset inside a long main reset, then an update before the main
+    # release. The defaults that the ring reset sends are still waiting for
+    # the main domain, so it takes them first and the update one handshake
+    # later.
+    start = Case.clk_after_ring(m + 2)
+    ring_start = Case.ring_after_clk(start) + 3
+    update = case.write(case.reset_ring(ring_start), config(window=5, kp=2, ki=6),
+                        readback=False)
+    case.reset_main(start, Case.clk_after_ring(update + 2) - start)
     case.traffic(case.first_edge, case.clk_edges, channel)
     return case
 
