@@ -4,14 +4,14 @@
 
 FLOW_HOME  ?= /opt/orfs/flow
 VARIANT    ?= base
-PHASE_BITS ?= 10
+PHASE_BITS ?= 8
 CORES      := 8
 
 BUILD   := $(CURDIR)/build
 WORK    := $(BUILD)/flow
-RESULTS := $(WORK)/results/asap7/outwash_cpr/$(VARIANT)
-LOGS    := $(WORK)/logs/asap7/outwash_cpr/$(VARIANT)
-REPORTS := $(WORK)/reports/asap7/outwash_cpr/$(VARIANT)
+RESULTS  = $(WORK)/results/asap7/outwash_cpr/$(VARIANT)
+LOGS     = $(WORK)/logs/asap7/outwash_cpr/$(VARIANT)
+REPORTS  = $(WORK)/reports/asap7/outwash_cpr/$(VARIANT)
 VIEWS   := $(BUILD)/views
 CONFIG  := signoff/outwash_cpr.toml
 
@@ -60,6 +60,8 @@ place: floorplan
 	$(ORFS) place
 	STAGE=place $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_place.log
 	flow/scripts/check_log.sh $(LOGS)/check_place.log
+	DATABASE=$(RESULTS)/3_place.odb IMAGE=$(BUILD)/outwash_cpr_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
 
 cts: place
 	$(ORFS) cts

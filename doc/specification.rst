@@ -602,5 +602,20 @@ tall, sized at 53% utilization of the core with the macros counted.
 12. Size
 ========
 
-The size and the chosen ``PHASE_BITS`` are recorded here from the first
-synthesis (section to be completed from the synthesis run).
+The first synthesis at the planned width of 10 bits came to 92,779 cells,
+well above the planned 51,000, because each derotator lane takes about
+1,400 cells for its rotation and its sine and cosine. The following table
+gives the synthesized cells at each width tried.
+
+============  =======  ===========
+PHASE_BITS    Cells    Area (um2)
+============  =======  ===========
+10            92,779   11,896
+9             84,470   11,089
+8             82,834   10,900
+============  =======  ===========
+
+``PHASE_BITS`` is 8, the width nearest 50,000 placed cells. The
+derotation angle then has a step of 1/256 turn and, being taken at the
+middle of its step, an error of at most 0.7 degrees, which is 0.4 LSB at
+the largest output. The outline is sized from this synthesis (section 11).

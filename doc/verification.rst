@@ -100,3 +100,20 @@ latency.
 comparisons against the exact angle for all 256 codes, the removal of the
 fourth-power half turn, and the sine table. It is seen to fail once on a
 deliberately wrong input (``--bad``).
+
+6. Known weaknesses
+===================
+
+The following weaknesses were found by reading the model's results and are
+not covered by any run.
+
+=======================================================  ==============================================================
+Weakness                                                 Effect
+=======================================================  ==============================================================
+The 8-bit ramp is truncated, not rounded                 With a frequency offset the estimate is biased by about 1/512
+                                                         turn (0.7 degrees) on average
+Points exactly on a diagonal get the half-sector bias    About 0.3 to 0.6 degrees at zero offset
+CORDIC precision for small window sums                   Up to about 30 LSB of the 14-bit angle below a sum of 1,000
+``freq_step`` covers only positive frequency words        The negative rail of the frequency word is not exercised
+Resets during a crossing transfer                        About eight points of a transfer are tested, not every cycle
+=======================================================  ==============================================================

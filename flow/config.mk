@@ -4,7 +4,7 @@
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 RTL_ROOT     ?= $(PROJECT_ROOT)
-PHASE_BITS   ?= 10
+PHASE_BITS   ?= 8
 
 export DESIGN_NAME     = outwash_cpr
 export DESIGN_NICKNAME = outwash_cpr

@@ -189,7 +189,7 @@ def _round128(value):
 class Tables:
     """Lookup tables for one PHASE_BITS value."""
 
-    def __init__(self, phase_bits=10, thresholds=None):
+    def __init__(self, phase_bits=8, thresholds=None):
         check(PHASE_BITS_RANGE[0] <= phase_bits <= PHASE_BITS_RANGE[1],
               'PHASE_BITS out of range')
         self.phase_bits = phase_bits
@@ -661,7 +661,7 @@ class Result:
     pass
 
 
-def simulate(clk_lines, ring_lines, phase_bits=10, estimator=None, thresholds=None):
+def simulate(clk_lines, ring_lines, phase_bits=8, estimator=None, thresholds=None):
     """Run both domains.
 
     clk_lines: (rst_n, eq_valid, 32 lane bytes) for each clk edge.

@@ -663,7 +663,7 @@ def measure_latencies(phase_bits):
 def main():
     parser = argparse.ArgumentParser(description='Write the testbench cases')
     parser.add_argument('names', nargs='*', help='runs to write (default: all)')
-    parser.add_argument('--phase-bits', type=int, default=10)
+    parser.add_argument('--phase-bits', type=int, default=8)
     parser.add_argument('--out', default=CASE_DIR)
     parser.add_argument('--latency', action='store_true',
                         help='print the modelled latencies and exit')

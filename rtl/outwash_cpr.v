@@ -3,7 +3,7 @@
 // =============================================================================
 
 module outwash_cpr #(
-    parameter PHASE_BITS = 10
+    parameter PHASE_BITS = 8
 ) (
     input  wire         clk,
     input  wire         rst_n,

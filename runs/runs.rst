@@ -1,0 +1,76 @@
+=====================
+Outwash-CPR: run table
+=====================
+
+1. Runs
+=======
+
+Every run used NUM_CORES 8 or less, pinned, on the machine of the project.
+The table lists the runs in order. Timing is setup slack of ``clk`` at the
+slow corner (SS, 0.63 V, 100 C) with the project's SDC (5% derates, 27 ps
+uncertainty), on placement parasitics; a dash means not reached.
+
+========  ============  ==========  =====  =========  ========  ========  ========  ===========  ==========
+Run       PHASE_BITS    Stage       Cells  WNS (ps)   TNS (ns)  Hold      Overflow  DRC          Core (um)
+========  ============  ==========  =====  =========  ========  ========  ========  ===========  ==========
+trial10   10            synthesis   92779  .          .         .         .         .            .
+trial9    9             synthesis   84470  .          .         .         .         .            .
+trial8    8             synthesis   82834  .          .         .         .         .            .
+base      10            placement   98266  -104       .         .         .         .            192.7 x 120.4
+trial8    8             placement   93505  -132       .         .         .         .            187.1 x 116.9
+========  ============  ==========  =====  =========  ========  ========  ========  ===========  ==========
+
+Cells at synthesis are Yosys's count after ABC with the flow's speed
+script, buffers included. Cells at placement are the standard cells of the
+detailed placement, taps and placement buffers included.
+
+2. Records
+==========
+
+2.1 Derotation phase width (trial8, trial9, trial10)
+----------------------------------------------------
+
+The first synthesis at the planned ``PHASE_BITS`` of 10 gave 92,779 cells
+(11,896 um2 with the macros), against the plan's estimate of about 51,000.
+The derotator dominates: each lane's rotation takes about 850 mapped cells
+and its sine and cosine about 570, where the plan allowed 1,000 for the
+whole lane. The phase width was then synthesized at 9 and 8 bits.
+
+=============  =======  ===========
+PHASE_BITS     Cells    Area (um2)
+=============  =======  ===========
+10             92,779   11,896
+9              84,470   11,089
+8              82,834   10,900
+=============  =======  ===========
+
+Eight bits comes nearest 50,000 placed cells, so ``PHASE_BITS`` is 8. The
+quarter-wave table then has 64 entries, and the derotation angle has a
+step of 1.4 degrees, half of which is the largest error, since the angle is
+taken at the middle of its step. At the largest output of 31 LSB that is
+0.4 LSB. The block stays above the planned size by about 65%, under the
+specification's ceiling of 100,000 cells. The outline was sized from this
+synthesis: a core of 187.1 by 116.9 um at 53.1% with the macros counted,
+and a die of 191.4 by 121.2 um.
+
+2.2 First placement (base, trial8)
+----------------------------------
+
+Timing-driven placement at 889 ps, before any setup repair, showed two
+groups of failing paths (timing read with the project's SDC on the placed
+database):
+
+::
+
+  g_rotate_lane[31].u_phase.phase[7]/D      required 832.39  arrival 964.54  slack -132.15
+  u_ramp.central_ramp[154]/D                required 824.58  arrival 939.54  slack -114.97
+
+Both are broadcasts followed by arithmetic in one cycle. The central ramp
+added the NCO advance and the lane product ``n f`` to the NCO phase and
+then drove four lane groups. The derotator's lane phase added the lane
+product to a base that had just crossed the east band. In the RTL the
+ramp is now formed in each lane group from the registered NCO phase and a
+registered copy of the frequency, which is exactly the phase of the cycle,
+and each derotator lane registers its product ``n f`` beside the lane-group
+copy of the base, so each stage holds a single add. Latency, loop timing
+and the bench results are unchanged.

@@ -1,0 +1,74 @@
+# Outwash-CPR
+
+Outwash-CPR is the blind carrier and frequency recovery block of a
+coherent receiver DSP for DP-QPSK at 36 GBd. Each cycle of its 1.125 GHz
+clock it takes 32 symbols of 4-bit I/Q from the equalizer, estimates the
+carrier phase by the fourth-power method over a sliding window of 64-symbol
+blocks, tracks the frequency offset with a PI loop and a 20-bit NCO, and
+returns the 32 symbols derotated as 6-bit I/Q to the FEC, 44 cycles later.
+It is hardened as one flat ASAP7 macro, `outwash_cpr`, with six register
+file macros; the chip carries eight instances.
+
+![Placed layout](runs/outwash_cpr_placed.png)
+
+The picture is the placed design of run `p8` (see `runs/runs.rst`): input
+and sector logic in the west, the symbol RAMs in two staggered columns with
+the estimator RAMs between them, and the derotator slices in the east.
+
+## Status
+
+The design is **not signed off**. The RTL, the reference model, the
+testbench, the constraints and the flow through placement are complete at
+full size; clock tree, routing, GDS and the full sign-off run are the next
+work, and every item still open is listed in `signoff/pending` and below.
+
+## Targets and results
+
+The following table compares each target of the specification with the
+latest measured figure and the run that gave it.
+
+| Target                                   | Limit                 | Measured                        | Run                              |
+|------------------------------------------|-----------------------|---------------------------------|----------------------------------|
+| Throughput                               | 32 symbols a cycle    | 32                              | signoff bench, `workload`        |
+| Input-to-output latency                  | at most 44, same in every run | 44 in all twelve runs   | signoff bench                    |
+| Frequency loop latency                   | at most 24 cycles     | 22                              | model (`gen_cases.py --latency`) and RTL probe |
+| Bench lines, branches                    | 90%, 90%              | see `runs/runs.rst`             | signoff coverage                 |
+| Mutants caught                           | 26 of 30, 14 of 20    | see `runs/runs.rst`             | signoff mutants                  |
+| Main clock at SS, OCV 5%, uncertainty    | 889 ps, WNS >= 0      | see `runs/runs.rst` (placed)    | `make cts VARIANT=p8`            |
+| Placed cells                             | about 50,000          | over: see `runs/runs.rst`       | synthesis at PHASE_BITS 8 to 10  |
+| Starting utilization, outline            | 53%, 1.6:1            | 53.1%, 187.1 x 116.9 um core    | `make floorplan VARIANT=trial8`  |
+| Clock-gated flops                        | at least 90%          | 95.8% (4,586 of 4,787, RTL)     | RTL register count               |
+| SLVT share                               | at most 32%           | 19% of synthesized cells        | synthesis `trial8`               |
+| Hold at FF, IR drop, idle and half-load power, DRC, LVS | as specified | not measured yet       | needs a routed design            |
+
+## Running
+
+The tools the project needs are the installed `signoff` command (the
+project's sign-off), OpenROAD-flow-scripts with its ASAP7 platform, Yosys,
+OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
+
+| Command              | What it does                                                           |
+|----------------------|------------------------------------------------------------------------|
+| `make test`          | The CI test: sign-off of lock, design, bench, coverage and mutants; the flow through global placement; the early sign-off check; the floorplan check |
+| `make cases`         | Regenerates the bench cases in `tests/cases/` from the reference model |
+| `make bench`         | `signoff` on lock, design and bench                                    |
+| `make place`         | Synthesis, floorplan and placement with timing                         |
+| `make cts`, `route`, `final` | Later stages of the flow                                       |
+| `make views`         | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/views`            |
+| `make signoff`       | The whole sign-off run from a clean checkout                           |
+
+`build/` holds every result and is not committed.
+
+## Layout of the repository
+
+| Folder       | Contents                                                                  |
+|--------------|---------------------------------------------------------------------------|
+| `doc/`       | Specification, interface, verification plan, design review, integration notes |
+| `rtl/`       | Verilog of the block; `rtl/models/` holds simulation models of the macros |
+| `model/`     | Reference model, its self-check and the case generator                    |
+| `tb/`        | Self-checking testbench                                                   |
+| `tests/cases/` | Generated bench cases (written by `model/gen_cases.py`)                 |
+| `flow/`      | ORFS configuration, constraints and the project's Tcl hooks               |
+| `signoff/`   | Sign-off configuration, locked limits and the pending list                |
+| `scripts/`   | The project's own target checks                                           |
+| `runs/`      | Table of runs and the records of runs that decided something              |
