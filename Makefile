@@ -27,7 +27,7 @@ CHECK = FLOW_SDC=$(CURDIR)/flow/constraints/outwash_cpr.sdc RESULTS_DIR=$(RESULT
   FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit
 
 .PHONY: cases bench synth floorplan place cts route final views signoff \
-        ci-place early check-floorplan clean-flow
+        ci-place early check-floorplan clean-flow test
 
 #==============================================================================
 # Model and bench
@@ -109,7 +109,7 @@ signoff: final
 	signoff run $(CONFIG) -j $(CORES)
 
 early:
-	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(CORES)
+	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(CORES) --out $(BUILD)/signoff/early
 
 FLOORPLAN_DB ?= $(RESULTS)/3_3_place_gp.odb
 SETTINGS     := CORE_TARGET_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
@@ -123,3 +123,15 @@ check-floorplan:
 
 clean-flow:
 	rm -rf $(WORK)/results/asap7/outwash_cpr/$(VARIANT) $(LOGS) $(REPORTS) $(WORK)/objects/asap7/outwash_cpr/$(VARIANT)
+
+#==============================================================================
+# Continuous integration
+#==============================================================================
+
+# Function checks in signoff, then the flow through global placement on its
+# own variant, the early constraint check and the floorplan targets.
+test:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CORES) --out $(BUILD)/signoff/ci_function
+	$(MAKE) ci-place VARIANT=ci
+	$(MAKE) early VARIANT=ci
+	$(MAKE) check-floorplan VARIANT=ci
