@@ -131,6 +131,9 @@ clean-flow:
 # Function checks in signoff, then the flow through global placement on its
 # own variant, the early constraint check and the floorplan targets.
 test:
+	python3 model/check_model.py
+	python3 model/gen_cases.py --out $(BUILD)/cases_check > /dev/null
+	diff -r tests/cases $(BUILD)/cases_check
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CORES) --out $(BUILD)/signoff/ci_function
 	$(MAKE) ci-place VARIANT=ci
 	$(MAKE) early VARIANT=ci
