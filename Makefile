@@ -27,7 +27,7 @@ CHECK = FLOW_SDC=$(CURDIR)/flow/constraints/outwash_cpr.sdc RESULTS_DIR=$(RESULT
   FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit
 
 .PHONY: cases bench synth floorplan place cts route final views signoff \
-        ci-place early check-floorplan clean-flow test
+        ci-place early check-floorplan clean-flow test picture
 
 #==============================================================================
 # Model and bench
@@ -138,3 +138,7 @@ test:
 	$(MAKE) ci-place VARIANT=ci
 	$(MAKE) early VARIANT=ci
 	$(MAKE) check-floorplan VARIANT=ci
+
+# README picture, halved from the placed layout that the place target draws
+picture:
+	python3 scripts/png_half.py $(BUILD)/outwash_cpr_placed.png runs/outwash_cpr_placed.png

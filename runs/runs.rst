@@ -18,6 +18,9 @@ trial9    9             synthesis   84470  .          .         .         .     
 trial8    8             synthesis   82834  .          .         .         .         .            .
 base      10            placement   98266  -104       .         .         .         .            192.7 x 120.4
 trial8    8             placement   93505  -132       .         .         .         .            187.1 x 116.9
+p8        8             placement   84938  -72        -8.4      .         .         .            187.1 x 116.9
+p8        8             clock tree  85974  -106       -21.0     met       .         .            187.1 x 116.9
+ci        8             global pl.  .      .          .         .         .         .            187.1 x 116.9
 ========  ============  ==========  =====  =========  ========  ========  ========  ===========  ==========
 
 Cells at synthesis are Yosys's count after ABC with the flow's speed
@@ -74,3 +77,43 @@ registered copy of the frequency, which is exactly the phase of the cycle,
 and each derotator lane registers its product ``n f`` beside the lane-group
 copy of the base, so each stage holds a single add. Latency, loop timing
 and the bench results are unchanged.
+
+2.3 Placement after the rework (p8)
+-----------------------------------
+
+With the ramp and lane-phase rework and ``PHASE_BITS`` 8, the placed design
+(before any setup repair) came to a worst slack of -71.7 ps and a total of
+-8.36 ns, against the goal of -44 ps (5% of the period). The failing paths
+are now the first two CORDIC stages and the north lane group's ramp:
+
+::
+
+  u_cordic.g_stage[1].g_vector.x[20]/D   required 833.40  arrival 905.14  slack -71.7
+  u_ramp.g_group[3].group_ramp[10]/D      required 838.33  arrival 903.21  slack -64.9
+
+The CORDIC stage was already 38 ps short in a unit synthesis without wires,
+so it needs a faster adder form in its first two stages, not flow settings.
+The north ramp group is wire-limited: the NCO sits at mid height and group
+3 is 90 um away.
+
+After the clock tree the flow's repair stopped on ring shift register
+endpoints that it reports at -4,450 ps, and repaired nothing else. The same
+database read in a separate OpenROAD session with the same SDC and
+``clock_tree_built`` set times those endpoints at +4,502 ps, so the flow's
+session sees the ring inputs differently; the cause is not found yet. With
+the repair stalled, the tree's latency leaves -105.8 ps (TNS -21.0 ns) on
+the estimate RAM read into the derotator base and the sum RAM read into the
+window sum. Both are macro read paths, which the plan meant to clock early,
+and the tree does not yet do so.
+
+2.4 CI run (ci)
+---------------
+
+``make test`` from a fresh clone with four cores took 26 min 42 s: model
+self-check and case comparison, signoff on design, bench, coverage (100% of
+lines, 99.5% of branches) and mutants (26 of 30, 20 of 20) in about 10
+minutes, then synthesis, floorplan and global placement without timing, the
+early check (constrained, exceptions, sdc and taps all pass) and the
+floorplan check with no miss (utilization 53.8%, 17 whole chains of 303 to
+304 flops, pins and macros as planned). Lock was not applicable there
+because the clone had no locked files beside it.

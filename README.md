@@ -11,7 +11,7 @@ file macros; the chip carries eight instances.
 
 ![Placed layout](runs/outwash_cpr_placed.png)
 
-The picture is the placed design of run `p8` (see `runs/runs.rst`): input
+The picture is the placed design of run `p8`, drawn by `make place` and halved by `make picture` (see `runs/runs.rst`): input
 and sector logic in the west, the symbol RAMs in two staggered columns with
 the estimator RAMs between them, and the derotator slices in the east.
 
@@ -21,6 +21,10 @@ The design is **not signed off**. The RTL, the reference model, the
 testbench, the constraints and the flow through placement are complete at
 full size; clock tree, routing, GDS and the full sign-off run are the next
 work, and every item still open is listed in `signoff/pending` and below.
+Placed timing misses the 889 ps clock by 71.7 ps, in the first CORDIC
+stages and the north ramp group (`runs/runs.rst`, section 2.3), and the
+block is 1.7 times the planned 50,000 cells even at the smallest phase
+width the specification allows.
 
 ## Targets and results
 
@@ -32,11 +36,11 @@ latest measured figure and the run that gave it.
 | Throughput                               | 32 symbols a cycle    | 32                              | signoff bench, `workload`        |
 | Input-to-output latency                  | at most 44, same in every run | 44 in all twelve runs   | signoff bench                    |
 | Frequency loop latency                   | at most 24 cycles     | 22                              | model (`gen_cases.py --latency`) and RTL probe |
-| Bench lines, branches                    | 90%, 90%              | see `runs/runs.rst`             | signoff coverage                 |
-| Mutants caught                           | 26 of 30, 14 of 20    | see `runs/runs.rst`             | signoff mutants                  |
-| Main clock at SS, OCV 5%, uncertainty    | 889 ps, WNS >= 0      | see `runs/runs.rst` (placed)    | `make cts VARIANT=p8`            |
-| Placed cells                             | about 50,000          | over: see `runs/runs.rst`       | synthesis at PHASE_BITS 8 to 10  |
-| Starting utilization, outline            | 53%, 1.6:1            | 53.1%, 187.1 x 116.9 um core    | `make floorplan VARIANT=trial8`  |
+| Bench lines, branches                    | 90%, 90%              | 100%, 99.5%                     | signoff coverage (run ci)        |
+| Mutants caught                           | 26 of 30, 14 of 20    | 26 of 30, 20 of 20              | signoff mutants (run ci)         |
+| Main clock at SS, OCV 5%, uncertainty    | 889 ps, WNS >= 0      | **-71.7 ps placed, -105.8 ps after the tree** | runs p8                |
+| Placed cells                             | about 50,000          | **84,938** at PHASE_BITS 8      | run p8                           |
+| Starting utilization, outline            | 53%, 1.6:1            | 53.1%, core 187.1 x 116.9 um, die 191.4 x 121.2 um | run trial8    |
 | Clock-gated flops                        | at least 90%          | 95.8% (4,586 of 4,787, RTL)     | RTL register count               |
 | SLVT share                               | at most 32%           | 19% of synthesized cells        | synthesis `trial8`               |
 | Hold at FF, IR drop, idle and half-load power, DRC, LVS | as specified | not measured yet       | needs a routed design            |
