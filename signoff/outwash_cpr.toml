@@ -91,28 +91,28 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 workload = "test=workload"
 mode     = "func"
 
-# Flip-chip bumps of 16 um sit on a staggered grid, each rail about 55 um
-# apart, four rows 31 um apart. Each bump feeds the M9 strap under it at three
-# points across the pad. The x positions are the strap centres of the
-# floorplan at PHASE_BITS = 10, and move with the outline.
+# Flip-chip bumps of 16 um sit on a staggered grid, each rail about 50 um
+# apart, in four rows 28 um apart. Each bump feeds the M9 strap under it at
+# three points across the pad. The x positions are strap centres, which keep
+# their place from the core's west edge whatever the outline.
 [power.sources]
 VDD = [
-  ["M9", 30.96, 14.0], ["M9", 30.96, 20.0], ["M9", 30.96, 26.0],
-  ["M9", 117.36, 14.0], ["M9", 117.36, 20.0], ["M9", 117.36, 26.0],
-  ["M9", 74.16, 45.0], ["M9", 74.16, 51.0], ["M9", 74.16, 57.0],
-  ["M9", 160.56, 45.0], ["M9", 160.56, 51.0], ["M9", 160.56, 57.0],
-  ["M9", 30.96, 76.0], ["M9", 30.96, 82.0], ["M9", 30.96, 88.0],
-  ["M9", 117.36, 76.0], ["M9", 117.36, 82.0], ["M9", 117.36, 88.0],
-  ["M9", 74.16, 107.0], ["M9", 74.16, 113.0], ["M9", 74.16, 119.0],
-  ["M9", 160.56, 107.0], ["M9", 160.56, 113.0], ["M9", 160.56, 119.0],
+  ["M9", 30.96, 12.0], ["M9", 30.96, 18.0], ["M9", 30.96, 24.0],
+  ["M9", 117.36, 12.0], ["M9", 117.36, 18.0], ["M9", 117.36, 24.0],
+  ["M9", 74.16, 40.0], ["M9", 74.16, 46.0], ["M9", 74.16, 52.0],
+  ["M9", 160.56, 40.0], ["M9", 160.56, 46.0], ["M9", 160.56, 52.0],
+  ["M9", 30.96, 68.0], ["M9", 30.96, 74.0], ["M9", 30.96, 80.0],
+  ["M9", 117.36, 68.0], ["M9", 117.36, 74.0], ["M9", 117.36, 80.0],
+  ["M9", 74.16, 96.0], ["M9", 74.16, 102.0], ["M9", 74.16, 108.0],
+  ["M9", 160.56, 96.0], ["M9", 160.56, 102.0], ["M9", 160.56, 108.0],
 ]
 VSS = [
-  ["M9", 70.96, 14.0], ["M9", 70.96, 20.0], ["M9", 70.96, 26.0],
-  ["M9", 157.36, 14.0], ["M9", 157.36, 20.0], ["M9", 157.36, 26.0],
-  ["M9", 27.76, 45.0], ["M9", 27.76, 51.0], ["M9", 27.76, 57.0],
-  ["M9", 114.16, 45.0], ["M9", 114.16, 51.0], ["M9", 114.16, 57.0],
-  ["M9", 70.96, 76.0], ["M9", 70.96, 82.0], ["M9", 70.96, 88.0],
-  ["M9", 157.36, 76.0], ["M9", 157.36, 82.0], ["M9", 157.36, 88.0],
-  ["M9", 27.76, 107.0], ["M9", 27.76, 113.0], ["M9", 27.76, 119.0],
-  ["M9", 114.16, 107.0], ["M9", 114.16, 113.0], ["M9", 114.16, 119.0],
+  ["M9", 70.96, 12.0], ["M9", 70.96, 18.0], ["M9", 70.96, 24.0],
+  ["M9", 157.36, 12.0], ["M9", 157.36, 18.0], ["M9", 157.36, 24.0],
+  ["M9", 27.76, 40.0], ["M9", 27.76, 46.0], ["M9", 27.76, 52.0],
+  ["M9", 114.16, 40.0], ["M9", 114.16, 46.0], ["M9", 114.16, 52.0],
+  ["M9", 70.96, 68.0], ["M9", 70.96, 74.0], ["M9", 70.96, 80.0],
+  ["M9", 157.36, 68.0], ["M9", 157.36, 74.0], ["M9", 157.36, 80.0],
+  ["M9", 27.76, 96.0], ["M9", 27.76, 102.0], ["M9", 27.76, 108.0],
+  ["M9", 114.16, 96.0], ["M9", 114.16, 102.0], ["M9", 114.16, 108.0],
 ]
