@@ -44,6 +44,28 @@ if {$stage in {cts route final}} {
 read_sdc $::env(FLOW_SDC)
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 
+# The flow writes its own copy of the constraints at each stage. An exception
+# that has lost its end points there covers every path from a clock.
+set flow_sdc [dict get {
+  synth        1_synth
+  floorplan    2_floorplan
+  global_place 2_floorplan
+  place        3_place
+  cts          4_cts
+  route        5_route
+  final        6_final
+} $stage].sdc
+set file [open $::env(RESULTS_DIR)/$flow_sdc]
+set text [string map [list "\\\n" " "] [read $file]]
+close $file
+foreach line [split $text "\n"] {
+  if {[regexp {^set_(max_delay|min_delay|false_path|multicycle_path)} $line] &&
+      [string match {*-from \[get_clocks*} $line] &&
+      ![regexp -- {-to |-through } $line]} {
+    fail "$flow_sdc holds an exception on a whole clock: $line"
+  }
+}
+
 if {$stage eq "synth"} {
   puts "CHECK DONE: $stage, $failures failures"
   exit [expr {$failures > 0}]

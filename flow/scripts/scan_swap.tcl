@@ -52,3 +52,11 @@ if {[llength $kept]} {
   utl::error FLW 9203 "scan_swap: [llength $kept] flops without a scan twin, such as [lrange $kept 0 4]"
 }
 utl::info FLW 9204 "scan_swap: $swapped flops replaced by SDFH"
+
+# Constraints read again
+# Rebuilding the flops took their D pins out of the crossing exceptions, which
+# then cover every path from the launching clock. Those are removed and the
+# constraints read again, so that the SDC that the flow writes names the new
+# pins.
+unset_path_exceptions -from [all_clocks]
+source $::env(FLOW_SDC)
