@@ -92,6 +92,8 @@ export TNS_END_PERCENT        = 100
 # Clock tree and routing
 #==============================================================================
 
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export MIN_ROUTING_LAYER      = M2

@@ -2,6 +2,8 @@
 # post_cts.tcl  Port budgets against the built tree, then repair
 #==============================================================================
 
+source $::env(FLOW_SCRIPTS)/macro_clocks.tcl
+
 # The port delays count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the constraints are read again here.
 set ::clock_tree_built 1
