@@ -43,6 +43,10 @@ bench:
 # Flow stages
 #==============================================================================
 
+# RESUME=1 runs a stage from the saved database of the stage before, and
+# leaves the earlier stages as they are even where their inputs are newer.
+STEP = $(if $(RESUME),do-)
+
 # Each stage ends with a check of its database: unconstrained endpoints,
 # constraints that match nothing, illegal macros and unconnected supplies
 # fail the target.
@@ -63,18 +67,18 @@ place: floorplan
 	DATABASE=$(RESULTS)/3_place.odb IMAGE=$(BUILD)/outwash_cpr_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
 
-cts: place
-	$(ORFS) cts
+cts: $(if $(RESUME),,place)
+	$(ORFS) $(STEP)cts
 	STAGE=cts $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_cts.log
 	flow/scripts/check_log.sh $(LOGS)/check_cts.log
 
-route: cts
-	$(ORFS) route
+route: $(if $(RESUME),,cts)
+	$(ORFS) $(STEP)route
 	STAGE=route $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_route.log
 	flow/scripts/check_log.sh $(LOGS)/check_route.log
 
-final: route
-	$(ORFS) finish
+final: $(if $(RESUME),,route)
+	$(ORFS) $(if $(RESUME),do-finish do-gds,finish)
 	STAGE=final $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_final.log
 	flow/scripts/check_log.sh $(LOGS)/check_final.log
 

@@ -60,10 +60,16 @@ set_timing_derate -late  1.10 -cell_delay $register_files
 set test_value [dict get {func 0 shift 1} $mode]
 
 # Test mode is static: 0 in func, 1 in shift, where the clock gates pass the
-# clock and the reset synchronisers are bypassed.
-set_case_analysis $test_value [get_ports test_mode]
-# Scan enable is static: 0 in func, 1 in shift.
-set_case_analysis $test_value [get_ports scan_en]
+# clock and the reset synchronisers are bypassed. Scan enable is static as
+# well. The flow leaves both free, so that their nets are buffered and the
+# chains get hold repair, and sign-off holds them in each mode.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis $test_value [get_ports test_mode]
+  set_case_analysis $test_value [get_ports scan_en]
+} else {
+  # Static controls, timed for setup in sign-off's shift mode at 10 ns
+  set_false_path -setup -from [get_ports {test_mode scan_en}]
+}
 
 #==============================================================================
 # Drivers and loads
