@@ -74,6 +74,7 @@ cts: $(if $(RESUME),,place)
 
 route: $(if $(RESUME),,cts)
 	$(ORFS) $(STEP)route
+	RESULTS_DIR=$(RESULTS) openroad -no_init -exit flow/scripts/connect_fill.tcl > $(LOGS)/connect_fill.log 2>&1
 	STAGE=route $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_route.log
 	flow/scripts/check_log.sh $(LOGS)/check_route.log
 
