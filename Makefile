@@ -27,7 +27,8 @@ CHECK = FLOW_SDC=$(CURDIR)/flow/constraints/outwash_cpr.sdc RESULTS_DIR=$(RESULT
   FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit
 
 .PHONY: cases bench synth floorplan place cts route final views signoff \
-        ci-place early check-floorplan clean-flow test picture
+        ci-place early check-floorplan check-layout check-netlist check-loop-latency \
+        project-checks clean-flow test picture
 
 #==============================================================================
 # Model and bench
@@ -110,21 +111,48 @@ views: final
 # Sign-off and floorplan checks
 #==============================================================================
 
+# The project's own checks run even when signoff fails, and either failure
+# fails the target.
 signoff: final
-	signoff run $(CONFIG) -j $(CORES)
+	status=0; \
+	signoff run $(CONFIG) -j $(CORES) || status=1; \
+	$(MAKE) -k project-checks || status=1; \
+	exit $$status
 
 early:
 	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(CORES) --out $(BUILD)/signoff/early
 
 FLOORPLAN_DB ?= $(RESULTS)/3_3_place_gp.odb
+FINAL_DB     ?= $(RESULTS)/6_final.odb
 SETTINGS     := CORE_TARGET_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
 
-check-floorplan:
+# One script holds the placed design in CI and the final one at sign-off.
+check-floorplan: CHECKED_DB = $(FLOORPLAN_DB)
+check-layout:    CHECKED_DB = $(FINAL_DB)
+
+check-floorplan check-layout:
 	mkdir -p $(LOGS)
-	$(ORFS) $(addprefix print-,$(SETTINGS)) > $(LOGS)/floorplan_settings.txt
-	DATABASE=$(FLOORPLAN_DB) SETTINGS=$(LOGS)/floorplan_settings.txt \
-	  openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_targets.log
-	grep -q 'check_floorplan: 0 misses' $(LOGS)/check_floorplan_targets.log
+	$(ORFS) $(addprefix print-,$(SETTINGS)) > $(LOGS)/$@_settings.txt
+	DATABASE=$(CHECKED_DB) SETTINGS=$(LOGS)/$@_settings.txt \
+	  openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/$@.log
+	grep -q 'check_floorplan: 0 misses' $(LOGS)/$@.log
+
+check-netlist:
+	mkdir -p $(LOGS)
+	DATABASE=$(FINAL_DB) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -exit scripts/check_netlist.tcl 2>&1 | tee $(LOGS)/$@.log
+	grep -q 'check_netlist: 0 misses' $(LOGS)/$@.log
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+check-loop-latency:
+	mkdir -p $(BUILD)/loop_latency
+	iverilog -g2012 -s loop_latency_tb -o $(BUILD)/loop_latency/loop_latency.vvp \
+	  $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.v tb/loop_latency_tb.v
+	vvp -n $(BUILD)/loop_latency/loop_latency.vvp | tee $(BUILD)/loop_latency/loop_latency.log
+	grep -q 'loop_latency: 0 misses' $(BUILD)/loop_latency/loop_latency.log
+
+project-checks: check-netlist check-layout check-loop-latency
 
 clean-flow:
 	rm -rf $(WORK)/results/asap7/outwash_cpr/$(VARIANT) $(LOGS) $(REPORTS) $(WORK)/objects/asap7/outwash_cpr/$(VARIANT)
@@ -133,13 +161,15 @@ clean-flow:
 # Continuous integration
 #==============================================================================
 
-# Function checks in signoff, then the flow through global placement on its
-# own variant, the early constraint check and the floorplan targets.
+# Function checks in signoff and the loop latency, then the flow through
+# global placement on its own variant, the early constraint check and the
+# floorplan targets.
 test:
 	python3 model/check_model.py
 	python3 model/gen_cases.py --out $(BUILD)/cases_check > /dev/null
 	diff -r tests/cases $(BUILD)/cases_check
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CORES) --out $(BUILD)/signoff/ci_function
+	$(MAKE) check-loop-latency
 	$(MAKE) ci-place VARIANT=ci
 	$(MAKE) early VARIANT=ci
 	$(MAKE) check-floorplan VARIANT=ci

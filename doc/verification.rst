@@ -101,7 +101,131 @@ comparisons against the exact angle for all 256 codes, the removal of the
 fourth-power half turn, and the sine table. It is seen to fail once on a
 deliberately wrong input (``--bad``).
 
-6. Known weaknesses
+6. Target scripts
+=================
+
+The fixed latency is judged by ``signoff`` itself. It takes the
+``FIGURE latency_cycles`` line of every bench run and holds the largest
+value to 44 edges and the spread between runs to zero, as goals of the
+sign-off limits. The targets below are not measured by ``signoff`` and are
+held by the project's own scripts. Each script prints every figure with its
+limit and a verdict, ends with the line ``NAME: N misses`` and exits
+non-zero on a miss, or when it cannot reach a figure.
+
+The following table lists the scripts and their ``make`` targets.
+
+=========================  ==========================  ======================  ====================================
+Target                     Script                      ``make`` target         Database
+=========================  ==========================  ======================  ====================================
+Vt mix and clock gating    ``check_netlist.tcl``       ``check-netlist``       ``FINAL_DB``
+Frequency loop latency     ``loop_latency_tb.v``       ``check-loop-latency``  none (RTL)
+Floorplan, pins, layers    ``check_floorplan.tcl``     ``check-floorplan``     ``FLOORPLAN_DB`` (placed, in CI)
+and scan chains                                        ``check-layout``        ``FINAL_DB``
+=========================  ==========================  ======================  ====================================
+
+``FINAL_DB`` defaults to the flow's ``6_final.odb`` and ``FLOORPLAN_DB`` to
+its ``3_3_place_gp.odb``, both of the variant in ``VARIANT``.
+``make project-checks`` runs the three targets on the final database and
+the RTL, and ``make signoff`` runs them after the sign-off command. CI runs
+``check-loop-latency`` and ``check-floorplan``.
+
+6.1 Vt mix and clock gating
+---------------------------
+
+The SLVT share must be at most 32% of the standard cells, and at least 90%
+of the flops must be behind a clock gate.
+
+Every instance of the final database that is not a macro counts as a
+standard cell, with its flavour read from the name (``_L``, ``_R`` or
+``_SL``). Taps, fill and decaps are left out. They carry no logic, and the
+filler takes them from all three flavours to close gaps, so their number
+follows the free area rather than the design. Tie cells and clock tree
+buffers count. A cell whose flavour cannot be read is a miss.
+
+The flops are the edge-triggered registers of the Liberty views, so the
+latch inside each clock gate is not one. Each flop's clock pin is followed
+back through buffers and inverters. The flop is gated when this reaches the
+output of a clock gate whose enable is not tied high, and ungated when it
+reaches a clock port. Any other cell on the way, or an undriven clock pin,
+is a miss. The script lists the largest groups of ungated flops.
+
+6.2 Frequency loop latency
+--------------------------
+
+The loop must close within 24 edges, counted from the NCO load that forms
+the ramp of a block's first cycle (specification, section 3.3). The
+testbench runs five copies of the RTL on one stimulus, random QPSK codes at
+full load with the default configuration. Four copies have their NCO
+register moved by a quarter turn of the fourth-power angle just after one
+of the edges 120 to 123, and the fifth is the reference. A half turn would
+leave the window angle unchanged, so it is not used.
+
+For each copy the script prints the first edge at which the lane ramp, the
+frequency register, the delayed frequency word and the NCO register differ
+from the reference. The loop of a perturbed load ends at the first NCO load
+that differs by more than the perturbation. The figure
+``loop_latency_edges`` is the loop of the load whose first changed ramp is
+that of a block's first cycle. Note that the budget table of the
+specification starts at the load of the phase of cycle 2b - 1, one edge
+before the load that the ramp of cycle 2b is formed from, so it counts one
+edge more than this figure for the same stages.
+
+A copy that differs from the reference before its perturbation, a
+perturbation that never reaches the NCO, or a block counter out of step
+with the edge count is a miss.
+
+6.3 Floorplan, pins, layers and scan chains
+-------------------------------------------
+
+``check_floorplan.tcl`` reads a database and the flow settings that
+``make`` prints for it. The following table gives its checks. On a routed
+database the utilization is only reported, because repair and the clock
+tree add cells after placement, and the wires and vias of every signal net
+are checked as well.
+
+=========================  =============================================================================
+Check                      Rule
+=========================  =============================================================================
+Outline                    Core 1.6 +- 0.02 times as wide as tall; die margin 0.5 to 5 um on each side
+Utilization                Within -3 and +4 points of ``CORE_TARGET_UTILIZATION`` (placed database)
+Macros                     Six, each in N or FN orientation
+Keep-outs                  Halo of at least 1.0 um, free of rows and under a hard blockage; after
+                           legalization no cell centre inside
+Equalizer and FEC buses    ``eq_data`` on the west, ``fec_data`` on the east; every bit inside its
+                           lane's slice (one 32nd of the core height, lane 0 at the south) and north of
+                           the bit before it
+Valid pins                 ``eq_valid`` west and ``fec_valid`` east, within a lane height of the middle
+North pins                 Clocks, resets, ring, ``test_mode``, ``scan_en``, ``scan_in`` and
+                           ``scan_out`` on the north edge; ``clk`` within 2 um of the centre
+Layers                     Routing settings M2 to M7; signal pins on M7 or lower; VDD and VSS straps on
+                           M8 and M9, their pins on M9 only
+Signal wires               Every wire and via of a signal net on M7 or lower (routed database)
+Scan chains                Each of the 17 chains traced from ``scan_in[i]`` through SI and QN, and
+                           through any buffers and inverters, to ``scan_out[i]``; chains 0 to 15 within
+                           10% of each other in length and clocked from ``clk``, chain 16 from
+                           ``ring_clk``; no synchroniser flop in a chain and every other flop in one
+=========================  =============================================================================
+
+6.4 Faults
+----------
+
+Each script is seen to fail on a damaged copy of the project. The faults
+are listed in the sign-off configuration and planted by the ``faults``
+check of ``signoff``, which also runs each command on a clean copy. The
+following table lists them.
+
+=====================  ==========================================================  ======================
+Fault                  Damage                                                      Figure that misses
+=====================  ==========================================================  ======================
+``loop_stage_added``   Two more block delays on the frequency word (RTL patch)     ``loop_latency_edges``
+``slvt_swapped``       Every LVT and RVT logic cell of the final database made     ``slvt_share_pct``
+                       SLVT
+``gates_bypassed``     The loads of every clock gate moved to its clock input      ``gated_flops_pct``
+``signal_on_m8``       The ``eq_valid`` net rerouted on M8                         ``signal_wire_top_layer``
+``chain_cut``          One scan flop's SI tied back to its own QN                  ``scan_chains``
+=====================  ==========================================================  ======================
+
+7. Known weaknesses
 ===================
 
 The following weaknesses were found by reading the model's results and are

@@ -1,5 +1,5 @@
 #==============================================================================
-# check_floorplan.tcl  Placed design held to the floorplan targets
+# check_floorplan.tcl  Placed or routed design held to floorplan targets
 #==============================================================================
 
 read_db $::env(DATABASE)
@@ -9,14 +9,16 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 set misses 0
+set missed {}
 
 proc figure {name value target ok} {
-  global misses
+  global misses missed
   if {$ok} {
     set verdict ok
   } else {
     set verdict MISS
     incr misses
+    lappend missed $name
   }
   puts [format "%-32s %-14s %-24s %s" $name $value $target $verdict]
 }
@@ -25,6 +27,16 @@ proc um {value} {
   global dbu
   return [expr {$value / double($dbu)}]
 }
+
+# A database with signal wires has been routed.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+puts "database [file tail $::env(DATABASE)], [expr {$routed ? "routed" : "not routed"}]"
 
 # Flow settings, as make prints them
 set settings {}
@@ -67,8 +79,14 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set target [expr {100 * [dict get $settings CORE_TARGET_UTILIZATION]}]
-figure utilization_pct [format %.1f $utilization] "$target, -3 to +4" \
-  [expr {$utilization >= $target - 3 && $utilization <= $target + 4}]
+if {$routed} {
+  # Repair and the clock tree add cells after placement, so the starting
+  # utilization is only reported here.
+  puts [format "%-32s %-14s %-24s %s" utilization_pct [format %.1f $utilization] "$target at placement" "not judged"]
+} else {
+  figure utilization_pct [format %.1f $utilization] "$target, -3 to +4" \
+    [expr {$utilization >= $target - 3 && $utilization <= $target + 4}]
+}
 
 #==============================================================================
 # Macros and keep-outs
@@ -262,31 +280,161 @@ foreach net_name {VDD VSS} {
     [expr {[dict keys $pin_layers] eq {M9}}]
 }
 
+# Routed signal wires, vias counted by their upper layer
+if {$routed} {
+  set decoder  [odb::dbWireDecoder]
+  set top_wire 0
+  set high     {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set levels {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $decoder begin $wire
+      while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+          lappend levels [[[$decoder getTechVia] getTopLayer] getRoutingLevel]
+        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+          lappend levels [[[$decoder getVia] getTopLayer] getRoutingLevel]
+        } elseif {[set layer [$decoder getLayer]] ne "NULL"} {
+          lappend levels [$layer getRoutingLevel]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          lappend levels [[$via getTopLayer] getRoutingLevel]
+        } else {
+          lappend levels [[$box getTechLayer] getRoutingLevel]
+        }
+      }
+    }
+    if {[llength $levels]} {
+      set net_top [tcl::mathfunc::max {*}$levels]
+      set top_wire [expr {max($top_wire, $net_top)}]
+      if {$net_top > 7} {
+        lappend high "[$net getName] M$net_top"
+      }
+    }
+  }
+  figure signal_wire_top_layer M$top_wire "M7 or lower" [expr {$top_wire <= 7}]
+  foreach line [lrange $high 0 4] {
+    puts "  $line"
+  }
+}
+
 #==============================================================================
 # Scan chains
 #==============================================================================
 
-# Each chain is walked from its scan input through SI and QN to its output.
-set chained {}
-set lengths {}
-set broken 0
-for {set chain 0} {$chain < 17} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set length 0
-  set done 0
-  while {!$done && $net ne "NULL" && $length < 5000} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
+# Hold repair and port buffers can sit in a chain, so each step is followed
+# through buffers and inverters from one QN to the next SI or scan output.
+proc chain_step {net} {
+  set found {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] && [dict size $seen] < 256} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
       }
     }
-    if {$next eq "NULL"} {
-      set done [expr {[[$block findBTerm "scan_out\[$chain\]"] getNet] eq $net}]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Clock pins are followed back through gates, buffers and inverters to a port.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set chained   {}
+set lengths   {}
+set broken    0
+set misplaced 0
+for {set chain 0} {$chain < 17} {incr chain} {
+  set domain [expr {$chain < 16 ? "clk" : "ring_clk"}]
+  set net    [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set done   0
+  while {$net ne "NULL" && $length < 5000} {
+    set found [chain_step $net]
+    if {[llength $found] != 1} {
+      puts "  chain $chain has [llength $found] successors after $length flops"
+      break
+    }
+    lassign [lindex $found 0] kind next
+    if {$kind eq "port"} {
+      set done [expr {$next eq "scan_out\[$chain\]"}]
+      if {!$done} {
+        puts "  chain $chain ends at $next"
+      }
+      break
+    }
+    if {[dict exists $chained [$next getName]]} {
+      puts "  chain $chain meets [$next getName] a second time"
       break
     }
     dict set chained [$next getName] $chain
     incr length
+    set root [clock_root [[$next findITerm CLK] getNet]]
+    if {$root ne $domain} {
+      incr misplaced
+      if {$misplaced <= 3} {
+        puts "  [$next getName] in chain $chain is clocked from '$root'"
+      }
+    }
     set net [[$next findITerm QN] getNet]
   }
   if {!$done} {
@@ -295,15 +443,18 @@ for {set chain 0} {$chain < 17} {incr chain} {
   }
   lappend lengths $length
 }
+set main_lengths [lrange $lengths 0 15]
+set shortest [tcl::mathfunc::min {*}$main_lengths]
+set longest  [tcl::mathfunc::max {*}$main_lengths]
 figure scan_chains "[expr {17 - $broken}] whole" 17 [expr {$broken == 0}]
-figure chain_lengths "[tcl::mathfunc::min {*}[lrange $lengths 0 15]]-[tcl::mathfunc::max {*}[lrange $lengths 0 15]]" \
-  "main chains within 10%" \
-  [expr {[tcl::mathfunc::max {*}[lrange $lengths 0 15]] <= 1.1 * [tcl::mathfunc::min {*}[lrange $lengths 0 15]]}]
+figure chain_lengths "$shortest-$longest" "main chains within 10%" [expr {$longest <= 1.1 * $shortest}]
+figure ring_chain_length [lindex $lengths 16] "1 or more" [expr {[lindex $lengths 16] > 0}]
+figure chain_domains "$misplaced astray" "0-15 clk, 16 ring_clk" [expr {$misplaced == 0}]
 
 set synchronisers 0
 set unchained 0
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![regexp {^(DFF|SDF|ASYNC|DHL|DLL)} [[$inst getMaster] getName]]} {
     continue
   }
   set name [$inst getName]
@@ -313,10 +464,17 @@ foreach inst [$block getInsts] {
     puts "  synchroniser $name is in chain [dict get $chained $name]"
   } elseif {!$synchroniser && ![dict exists $chained $name]} {
     incr unchained
+    if {$unchained <= 3} {
+      puts "  $name is in no chain"
+    }
   }
 }
 figure synchronisers_in_chains $synchronisers 0 [expr {$synchronisers == 0}]
 figure flops_outside_chains $unchained 0 [expr {$unchained == 0}]
 
-puts "check_floorplan: $misses misses"
+set summary "$misses misses"
+if {$misses} {
+  append summary " ([join $missed {, }])"
+}
+puts "check_floorplan: $summary"
 exit [expr {$misses > 0}]

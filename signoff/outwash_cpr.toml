@@ -116,3 +116,42 @@ VSS = [
   ["M9", 27.76, 96.0], ["M9", 27.76, 102.0], ["M9", 27.76, 108.0],
   ["M9", 114.16, 96.0], ["M9", 114.16, 102.0], ["M9", 114.16, 108.0],
 ]
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+# The project's own target checks, each given a damaged copy to reject
+
+[[fault]]
+patch   = "tests/faults/loop_stage_added.patch"
+command = "make check-loop-latency"
+says    = "misses (loop_latency_edges)"
+
+[[fault]]
+name    = "slvt_swapped"
+build   = "DATABASE=build/flow/results/asap7/outwash_cpr/$variant/6_final.odb openroad -no_init -exit tests/faults/slvt_swapped.tcl"
+needs   = ["build/flow/results/asap7/outwash_cpr/$variant/6_final.odb"]
+command = "make check-netlist"
+says    = "misses (slvt_share_pct)"
+
+[[fault]]
+name    = "gates_bypassed"
+build   = "DATABASE=build/flow/results/asap7/outwash_cpr/$variant/6_final.odb openroad -no_init -exit tests/faults/gates_bypassed.tcl"
+needs   = ["build/flow/results/asap7/outwash_cpr/$variant/6_final.odb"]
+command = "make check-netlist"
+says    = "misses (gated_flops_pct)"
+
+[[fault]]
+name    = "signal_on_m8"
+build   = "DATABASE=build/flow/results/asap7/outwash_cpr/$variant/6_final.odb openroad -no_init -exit tests/faults/signal_on_m8.tcl"
+needs   = ["build/flow/results/asap7/outwash_cpr/$variant/6_final.odb"]
+command = "make check-layout"
+says    = "misses (signal_wire_top_layer)"
+
+[[fault]]
+name    = "chain_cut"
+build   = "DATABASE=build/flow/results/asap7/outwash_cpr/$variant/6_final.odb openroad -no_init -exit tests/faults/chain_cut.tcl"
+needs   = ["build/flow/results/asap7/outwash_cpr/$variant/6_final.odb"]
+command = "make check-layout"
+says    = "does not reach scan_out"
