@@ -423,6 +423,34 @@ integer with ties away from zero and sat6 clamps to -32 to 31. The gain is
 noise-free QPSK point at (7, 7) comes out near (14, 14), and points of
 magnitude above about 16 level units saturate when rotated onto an axis.
 
+8.4 Pipeline
+------------
+
+The derotator works on the estimate RAM word of block k, read at edge
+2k + 38 (section 6.2), and on the symbol of cycle t, read from the symbol
+RAM at edge t + 41 at address (t mod 64). The following table gives the
+edges at which its results are registered.
+
+=========  =====================================================================
+Edge       Result
+=========  =====================================================================
+t + 39     Copies of phi16, f, c v0 and the chosen estimate e in each lane group
+t + 40     Block phase 16 phi16 + 256 e + 32 c v0 f in each lane group, and the
+           lane offset n f
+t + 41     Lane phase psi and the symbol RAM read
+t + 42     Magnitudes of C and S, and the four codes of the lane's symbol with
+           the signs of C and S applied
+t + 43     Sums SI and SQ
+t + 44     Output flops
+=========  =====================================================================
+
+Both RAM outputs go to flops in the lane groups with no adder in front of
+them, so every add and product of the derotator works on flops of its own
+lane group. The lane offset n f is the sum of at most three shifted copies
+of f, taken from the canonical signed-digit form of n. A negated level
+-(2c + 1) is the level 2(~c) + 1 of the inverted code, so the signs of C
+and S are applied to the codes and the products use magnitudes.
+
 9. Configuration crossing
 =========================
 
@@ -592,12 +620,13 @@ Centre                       30%    Symbol RAMs in two staggered columns beside 
 East                         50%    Derotator slices and output flops
 ===========================  =====  =================================================================
 
-The ramp leaves the centre westward and the estimate eastward, each from a
-central register into a lane-group register, so no net spans the height in
-one cycle. Macros keep N or FN orientation, since their pins are on M4
-along one edge. Signals use M1 to M7, and M8 and M9 carry power only. The
-supply pins are the M9 straps. The outline is 1.6 times as wide as it is
-tall, sized at 53% utilization of the core with the macros counted.
+The ramp leaves the centre westward from a central register into a
+lane-group register. The estimate RAM word leaves it eastward from the
+macro straight into a register in each lane group (section 8.4). Macros
+keep N or FN orientation, since their pins are on M4 along one edge.
+Signals use M1 to M7, and M8 and M9 carry power only. The supply pins are
+the M9 straps. The outline is 1.6 times as wide as it is tall, sized at
+53% utilization of the core with the macros counted.
 
 12. Size
 ========

@@ -5,21 +5,19 @@
 module cpr_delay_line (
     input  wire         clk,
     input  wire         rst,
-    input  wire         scan_en,
     input  wire         write_enable,
     input  wire [255:0] write_data,
     input  wire [3:0]   read_enable,
-    input  wire [3:0]   symbol_enable,
-    output wire [255:0] symbol
+    output wire [255:0] read_symbol
 );
 
 // Cycle t is written at edge t + 1 and read at edge t + 41, 40 entries
 // behind the write. Both addresses are counters of their own, so that the
 // macro pins are driven from flops. After edge e they hold e and e - 40, and
-// their reset values stand for edge -1.
+// their reset values stand for edge -1. The read data is registered in
+// each lane of the derotator, not here.
 reg  [5:0]   write_address;
 reg  [5:0]   read_address;
-wire [255:0] read_data;
 
 always @(posedge clk) begin
     if (rst) begin
@@ -42,7 +40,7 @@ cpr_ram_64x64 u_sym_ram0 (
     .write_data    (write_data[63:0]),
     .read_enable   (read_enable[0]),
     .read_address  (read_address),
-    .read_data     (read_data[63:0])
+    .read_data     (read_symbol[63:0])
 );
 
 cpr_ram_64x64 u_sym_ram1 (
@@ -52,7 +50,7 @@ cpr_ram_64x64 u_sym_ram1 (
     .write_data    (write_data[127:64]),
     .read_enable   (read_enable[1]),
     .read_address  (read_address),
-    .read_data     (read_data[127:64])
+    .read_data     (read_symbol[127:64])
 );
 
 cpr_ram_64x64 u_sym_ram2 (
@@ -62,7 +60,7 @@ cpr_ram_64x64 u_sym_ram2 (
     .write_data    (write_data[191:128]),
     .read_enable   (read_enable[2]),
     .read_address  (read_address),
-    .read_data     (read_data[191:128])
+    .read_data     (read_symbol[191:128])
 );
 
 cpr_ram_64x64 u_sym_ram3 (
@@ -72,38 +70,7 @@ cpr_ram_64x64 u_sym_ram3 (
     .write_data    (write_data[255:192]),
     .read_enable   (read_enable[3]),
     .read_address  (read_address),
-    .read_data     (read_data[255:192])
+    .read_data     (read_symbol[255:192])
 );
-
-// =============================================================================
-// Symbol registers, edge t + 42
-// =============================================================================
-
-genvar group;
-
-generate
-    for (group = 0; group < 4; group = group + 1) begin : g_group
-        wire       symbol_clk;
-        reg [63:0] word;
-
-        cpr_clock_gate u_symbol_gate (
-            .clk     (clk),
-            .rst     (rst),
-            .enable  (symbol_enable[group]),
-            .scan_en (scan_en),
-            .gclk    (symbol_clk)
-        );
-
-        always @(posedge symbol_clk) begin
-            if (rst) begin
-                word <= 64'd0;
-            end else begin
-                word <= read_data[64 * group +: 64];
-            end
-        end
-
-        assign symbol[64 * group +: 64] = word;
-    end
-endgenerate
 
 endmodule

@@ -3,32 +3,74 @@
 // =============================================================================
 
 module cpr_rotate (
+    input  wire        code_clk,
     input  wire        product_clk,
     input  wire        output_clk,
     input  wire        rst,
-    input  wire [7:0]  symbol,
-    input  wire [7:0]  cos_magnitude,
-    input  wire [7:0]  sin_magnitude,
+    input  wire [7:0]  read_symbol,
     input  wire        cos_negative,
     input  wire        sin_negative,
+    input  wire [7:0]  cos_magnitude,
+    input  wire [7:0]  sin_magnitude,
     output reg  [11:0] result
 );
+
+// =============================================================================
+// Signed codes, edge t + 42
+// =============================================================================
+
+// A negated level 2c + 1 is the level of ~c, so the signs of the cosine and
+// sine are taken into the codes and the table values stay unsigned. The
+// symbol comes straight from the register file output, so the wire from the
+// macro is crossed in the read cycle and the products see only local nets.
+reg [3:0] code_i_cos;
+reg [3:0] code_q_sin;
+reg [3:0] code_q_cos;
+reg [3:0] code_i_sin;
+
+always @(posedge code_clk) begin
+    if (rst) begin
+        code_i_cos <= 4'd0;
+        code_q_sin <= 4'd0;
+        code_q_cos <= 4'd0;
+        code_i_sin <= 4'd0;
+    end else begin
+        code_i_cos <= read_symbol[3:0] ^ {4{cos_negative}};
+        code_q_sin <= read_symbol[7:4] ^ {4{sin_negative}};
+        code_q_cos <= read_symbol[7:4] ^ {4{cos_negative}};
+        code_i_sin <= read_symbol[3:0] ^ {4{~sin_negative}};
+    end
+end
 
 // =============================================================================
 // Products, edge t + 43
 // =============================================================================
 
-// A negated level 2c + 1 is the level of ~c, so the signs of the cosine and
-// sine are taken into the codes and the table values stay unsigned.
-wire signed [4:0] level_i_cos = {symbol[3:0] ^ {4{cos_negative}}, 1'b1};
-wire signed [4:0] level_q_sin = {symbol[7:4] ^ {4{sin_negative}}, 1'b1};
-wire signed [4:0] level_q_cos = {symbol[7:4] ^ {4{cos_negative}}, 1'b1};
-wire signed [4:0] level_i_sin = {symbol[3:0] ^ {4{~sin_negative}}, 1'b1};
-wire signed [8:0] cos_value   = {1'b0, cos_magnitude};
-wire signed [8:0] sin_value   = {1'b0, sin_magnitude};
+// With a code c taken as a signed number, (2c + 1) M is M plus 2M, 4M and 8M
+// under bits 0 to 2 of c, less 16M under the sign bit. The two products of
+// a sum are written as one list of such rows modulo 2^14, which maps to a
+// smaller adder tree than two signed multipliers.
+function [13:0] rotated_sum;
+    input [3:0] cos_code;
+    input [3:0] sin_code;
+    input [7:0] cosine;
+    input [7:0] sine;
+    begin
+        rotated_sum = {6'd0, cosine}
+                    + {5'd0, cosine & {8{cos_code[0]}}, 1'd0}
+                    + {4'd0, cosine & {8{cos_code[1]}}, 2'd0}
+                    + {3'd0, cosine & {8{cos_code[2]}}, 3'd0}
+                    - {2'd0, cosine & {8{cos_code[3]}}, 4'd0}
+                    + {6'd0, sine}
+                    + {5'd0, sine & {8{sin_code[0]}}, 1'd0}
+                    + {4'd0, sine & {8{sin_code[1]}}, 2'd0}
+                    + {3'd0, sine & {8{sin_code[2]}}, 3'd0}
+                    - {2'd0, sine & {8{sin_code[3]}}, 4'd0};
+    end
+endfunction
 
-wire signed [13:0] in_phase_next   = level_i_cos * cos_value + level_q_sin * sin_value;
-wire signed [13:0] quadrature_next = level_q_cos * cos_value + level_i_sin * sin_value;
+wire [13:0] in_phase_next   = rotated_sum(code_i_cos, code_q_sin, cos_magnitude, sin_magnitude);
+wire [13:0] quadrature_next = rotated_sum(code_q_cos, code_i_sin, cos_magnitude, sin_magnitude);
 
 reg [13:0] in_phase;
 reg [13:0] quadrature;

@@ -10,8 +10,8 @@ module cpr_sincos #(
     input  wire [PHASE_BITS-1:0] phase,
     output reg  [7:0]            cos_magnitude,
     output reg  [7:0]            sin_magnitude,
-    output reg                   cos_negative,
-    output reg                   sin_negative
+    output wire                  cos_negative,
+    output wire                  sin_negative
 );
 
 localparam INDEX_BITS = PHASE_BITS - 2;
@@ -76,17 +76,18 @@ wire [INDEX_BITS-1:0] index     = phase[INDEX_BITS-1:0];
 wire [INDEX_BITS-1:0] cos_index = quadrant[0] ? index : ~index;
 wire [INDEX_BITS-1:0] sin_index = ~cos_index;
 
+// The signs leave unregistered, because the rotator registers them already
+// folded into its codes at this edge.
+assign cos_negative = quadrant[1] ^ quadrant[0];
+assign sin_negative = quadrant[1];
+
 always @(posedge clk) begin
     if (rst) begin
         cos_magnitude <= 8'd0;
         sin_magnitude <= 8'd0;
-        cos_negative  <= 1'b0;
-        sin_negative  <= 1'b0;
     end else begin
         cos_magnitude <= sine_table[cos_index];
         sin_magnitude <= sine_table[sin_index];
-        cos_negative  <= quadrant[1] ^ quadrant[0];
-        sin_negative  <= quadrant[1];
     end
 end
 

@@ -412,7 +412,7 @@ cpr_ram_32x46 u_est_ram (
 );
 
 // =============================================================================
-// Derotator: block phase and broadcast
+// Derotator: estimate of the block
 // =============================================================================
 
 wire [15:0] stored_phase     = stored[15:0];
@@ -426,22 +426,7 @@ wire        stored_tag       = stored[43];
 reg  [11:0] previous_used;
 wire [11:0] chosen_estimate = stored_tag ? stored_estimate : previous_used;
 
-// Edge t + 39 is even for the second cycle of a block.
-wire        second_cycle = ~port_odd;
-wire [19:0] cycle_advance = (second_cycle & stored_valid)
-                          ? {stored_frequency[13], stored_frequency, 5'd0} : 20'd0;
-wire [19:0] base_next     = {stored_phase, 4'd0} + cycle_advance + {chosen_estimate, 8'd0};
-
-wire base_clk;
 wire previous_clk;
-
-cpr_clock_gate u_base_gate (
-    .clk     (clk),
-    .rst     (rst),
-    .enable  (valid_pipe[38]),
-    .scan_en (scan_en),
-    .gclk    (base_clk)
-);
 
 // Words of blocks before block 0 were never written and are skipped.
 cpr_clock_gate u_previous_gate (
@@ -452,19 +437,6 @@ cpr_clock_gate u_previous_gate (
     .gclk    (previous_clk)
 );
 
-reg [19:0] rotation_base;
-reg [13:0] rotation_frequency;
-
-always @(posedge base_clk) begin
-    if (rst) begin
-        rotation_base      <= 20'd0;
-        rotation_frequency <= 14'd0;
-    end else begin
-        rotation_base      <= base_next;
-        rotation_frequency <= stored_frequency;
-    end
-end
-
 always @(posedge previous_clk) begin
     if (rst) begin
         previous_used <= 12'd0;
@@ -473,22 +445,70 @@ always @(posedge previous_clk) begin
     end
 end
 
-// Lane-group copies, edge t + 40
+// =============================================================================
+// Derotator: lane-group copies and block phase
+// =============================================================================
+
+wire base_clk;
+
+cpr_clock_gate u_base_gate (
+    .clk     (clk),
+    .rst     (rst),
+    .enable  (valid_pipe[38]),
+    .scan_en (scan_en),
+    .gclk    (base_clk)
+);
+
+// Edge t + 39 is even for the second cycle of a block.
+wire second_cycle = ~port_odd;
+
 wire [79:0] group_base;
+wire [55:0] group_frequency;
 
 generate
     for (group = 0; group < 4; group = group + 1) begin : g_broadcast
-        reg [19:0] copy_base;
+        reg [15:0] copy_phase;
+        reg [11:0] copy_estimate;
+        reg [13:0] copy_frequency;
+        reg        copy_advance;
+        reg [19:0] block_base;
 
-        always @(posedge broadcast_clk[group]) begin
+        // Word copies, edge t + 39
+        // Only the tag select lies between the macro and these flops, and the
+        // adds wait for the next stage. Synthesis times the macro output as
+        // if it arrived at the clock edge, so an add placed here was mapped
+        // as a slow ripple adder. The keep attribute sits on the process,
+        // because synthesis merges the four equal copies when it is given on
+        // the registers alone.
+        (* keep *)
+        always @(posedge base_clk) begin
             if (rst) begin
-                copy_base <= 20'd0;
+                copy_phase     <= 16'd0;
+                copy_estimate  <= 12'd0;
+                copy_frequency <= 14'd0;
+                copy_advance   <= 1'b0;
             end else begin
-                copy_base <= rotation_base;
+                copy_phase     <= stored_phase;
+                copy_estimate  <= chosen_estimate;
+                copy_frequency <= stored_frequency;
+                copy_advance   <= second_cycle & stored_valid;
             end
         end
 
-        assign group_base[20 * group +: 20] = copy_base;
+        // Block phase, edge t + 40
+        wire [19:0] cycle_advance = copy_advance ? {copy_frequency[13], copy_frequency, 5'd0} : 20'd0;
+        wire [19:0] base_next     = {copy_phase, 4'd0} + {copy_estimate, 8'd0} + cycle_advance;
+
+        always @(posedge broadcast_clk[group]) begin
+            if (rst) begin
+                block_base <= 20'd0;
+            end else begin
+                block_base <= base_next;
+            end
+        end
+
+        assign group_base[20 * group +: 20]      = block_base;
+        assign group_frequency[14 * group +: 14] = copy_frequency;
     end
 endgenerate
 
@@ -496,17 +516,15 @@ endgenerate
 // Delay line
 // =============================================================================
 
-wire [255:0] symbol;
+wire [255:0] read_symbol;
 
 cpr_delay_line u_delay_line (
-    .clk           (clk),
-    .rst           (rst),
-    .scan_en       (scan_en),
-    .write_enable  (in_valid),
-    .write_data    (in_data),
-    .read_enable   (east_valid_40),
-    .symbol_enable (east_valid_41),
-    .symbol        (symbol)
+    .clk          (clk),
+    .rst          (rst),
+    .write_enable (in_valid),
+    .write_data   (in_data),
+    .read_enable  (east_valid_40),
+    .read_symbol  (read_symbol)
 );
 
 // =============================================================================
@@ -529,7 +547,7 @@ generate
             .clk        (phase_clk[lane / 8]),
             .rst        (rst),
             .base       (group_base[20 * (lane / 8) +: 20]),
-            .frequency  (rotation_frequency),
+            .frequency  (group_frequency[14 * (lane / 8) +: 14]),
             .phase      (phase)
         );
 
@@ -546,14 +564,15 @@ generate
         );
 
         cpr_rotate u_rotate (
+            .code_clk      (sincos_clk[lane / 8]),
             .product_clk   (product_clk[lane / 8]),
             .output_clk    (output_clk[lane / 8]),
             .rst           (rst),
-            .symbol        (symbol[8 * lane +: 8]),
-            .cos_magnitude (cos_magnitude),
-            .sin_magnitude (sin_magnitude),
+            .read_symbol   (read_symbol[8 * lane +: 8]),
             .cos_negative  (cos_negative),
             .sin_negative  (sin_negative),
+            .cos_magnitude (cos_magnitude),
+            .sin_magnitude (sin_magnitude),
             .result        (fec_data[12 * lane +: 12])
         );
     end

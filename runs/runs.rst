@@ -21,6 +21,7 @@ trial8    8             placement   93505  -132       .         .         .     
 p8        8             placement   84938  -72        -8.4      .         .         .            187.1 x 116.9
 p8        8             clock tree  85974  -106       -21.0     met       .         .            187.1 x 116.9
 ci        8             global pl.  .      .          .         .         .         .            187.1 x 116.9
+der       8             placement   84003  -116       -15.9     .         .         .            181.4 x 113.4
 ========  ============  ==========  =====  =========  ========  ========  ========  ===========  ==========
 
 Cells at synthesis are Yosys's count after ABC with the flow's speed
@@ -117,3 +118,75 @@ early check (constrained, exceptions, sdc and taps all pass) and the
 floorplan check with no miss (utilization 53.8%, 17 whole chains of 303 to
 304 flops, pins and macros as planned). Lock was not applicable there
 because the clone had no locked files beside it.
+
+2.5 Derotator paths (der)
+-------------------------
+
+The RTL of p8, synthesized and placed again with the same flow, failed on
+four derotator paths before setup repair. The symbol register sat beside
+the register files and drove the products of eight lanes across the lane
+group. The central frequency register drove the lane offsets n f of all 32
+lanes. The table registers fed the products directly, and the estimate RAM
+output went through a three-input add into the block phase.
+
+Synthesis maps the flat design in one ABC run, and its area recovery lets
+every path grow up to the longest path of the design. Most arithmetic
+stages of the estimator and the derotator therefore end within about 60 ps
+of each other in the synthesized netlist, whatever their own depth. A
+register file output is taken as arriving at the clock edge, so a path
+that starts at a macro grows as far as the others and its 218 ps
+clock-to-output comes on top. In a small test an 8-bit multiplier mapped
+to 492 ps alone and to 856 ps beside a 32-bit multiplier in the same
+design, and an ABC clock target of 700 ps instead of 889 ps gave the same
+netlist. Shortening logic on such a path
+shows only where it also removes wire, or where a macro output then goes
+straight to a flop.
+
+The RTL now keeps every derotator add and product local to a lane group.
+The symbol RAM output is registered in each lane as four codes with the
+signs of the cosine and sine applied, and the old symbol registers and
+their gates are gone. The estimate RAM output passes only the tag select
+before it is copied into each lane group (phase, frequency, estimate and
+the second-cycle advance), and each group forms its block phase one edge
+later. The lane offsets take the frequency from their own group's copy
+and use the canonical signed-digit form of the lane number, and the
+products are written as one sum of shifted rows. Latency, the RAM
+schedule and the bench results are unchanged.
+
+The following table compares the two runs, with timing read on the placed
+database before setup repair.
+
+=========================================  ==============  ==============
+Figure                                     Before          der
+=========================================  ==============  ==============
+Symbol register to products, synthesis     +23.4 ps        +31.8 ps
+Table register to products, synthesis      +35.3 ps        +12.9 ps
+Frequency to lane offset, synthesis        +55.9 ps        +61.1 ps
+Estimate RAM to first flop, synthesis      -50.5 ps        +419.5 ps
+Lane-group copies to block phase, synth.   .               +85.3 ps
+Symbol register to products, placed        -23.1 ps        -2.9 ps
+Table register to products, placed         -53.8 ps        -58.6 ps
+Frequency to lane offset, placed           -53.5 ps        -26.7 ps
+Estimate RAM to first flop, placed         -10.9 ps        +354.6 ps
+Lane-group copies to block phase, placed   .               +13.8 ps
+Failing derotator endpoints, placed        129             91
+Derotator TNS, placed                      -2.17 ns        -1.26 ns
+Design WNS, placed                         -74.8 ps        -116.2 ps
+Cells, synthesis                           81,542          78,363
+Cells, placed                              86,525          84,003
+=========================================  ==============  ==============
+
+::
+
+  u_ramp.g_group[3].group_ramp[41]/D          required 833.55  arrival 949.71  slack -116.16
+  g_rotate_lane[31].u_rotate.in_phase[12]/D   required 833.69  arrival 892.25  slack -58.57
+  g_rotate_lane[31].u_phase.offset[16]/D      required 838.95  arrival 865.66  slack -26.71
+  g_broadcast[2].block_base[19]/D             required 833.22  arrival 819.47  slack 13.75
+
+The table register to the products did not improve, because synthesis
+lets that stage grow to the common delay and it has no wire to remove. The
+estimator paths came out worse in this run (the north ramp group at
+-116.2 ps and the CORDIC stages at -100.0 ps, against -74.8 and -73.1 ps
+before) although their RTL is unchanged. Two syntheses of almost the same
+RTL differed by up to 50 ps on paths that neither touched, so single runs
+compare to about that accuracy. The clock tree and routing were not run.
