@@ -94,6 +94,8 @@ export TNS_END_PERCENT        = 100
 
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 20
+export CTS_CLUSTER_DIAMETER   = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export MIN_ROUTING_LAYER      = M2

@@ -130,6 +130,7 @@ lappend chains $ordered
 # Stitching
 #==============================================================================
 
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 for {set chain 0} {$chain < 17} {incr chain} {
   set flops [lindex $chains $chain]
@@ -146,16 +147,24 @@ for {set chain 0} {$chain < 17} {incr chain} {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # The RTL ties each scan output low, and the last flop takes it over.
+  # The RTL ties each scan output low, and the last flop takes it over
+  # through a port buffer placed at the pin, as every other output has.
   set output [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$output getNet]
   $output disconnect
-  $output connect $previous
   if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && ![llength [$tie_net getBTerms]]} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
   }
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  $output connect $port_net
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  set pin_box [lindex [[lindex [$output getBPins] 0] getBoxes] 0]
+  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 5 * [$block getDbUnitsPerMicron]}]
+  $buffer setPlacementStatus PLACED
 
   set head [lindex $flops 0 0]
   set tail [lindex $flops end 0]
