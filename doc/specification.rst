@@ -107,7 +107,7 @@ t + 2      Corrected fourth-power angle q of each lane
 t + 3      Lane vectors, masked by v(t), and the first tree level
 t + 5      Cycle sum X(t), Y(t) and valid v(t)
 2b + 7     Block sum BX, BY and block count n(b)
-2b + 8     Cumulative sums C(b) and sum RAM write; window sum W(b) and window count
+2b + 8     Cumulative sums C(b) and sum RAM write; negated window sum and window count
 2b + 9     CORDIC pre-rotation and iterations 0 and 1
 2b + 10    CORDIC iterations 2 and 3 (and so on, two iterations an edge)
 2b + 14    CORDIC iterations 10 and 11
@@ -134,9 +134,9 @@ resulting frequency word changes. The following table gives the budget.
 ===========================================  =======  ===========
 Step                                         Edges    Cumulative
 ===========================================  =======  ===========
-NCO register (phase of cycle 2b-1)           0        0
-Central ramp register, cycle 2b              1        1
-Lane-group ramp copy                         1        2
+NCO copies (phase of cycle 2b-1)             0        0
+NCO and frequency copies, cycle 2b           1        1
+Lane-group ramps                             1        2
 Corrected angle q                            1        3
 Vector, tree, cycle sum                      3        6
 Wait for the block's second cycle            1        7
@@ -148,8 +148,8 @@ Unwrap                                       1        17
 Phase difference                             1        18
 PI                                           1        19
 Frequency register (odd edge)                1        20
-Delayed frequency word for the NCO add       1        21
-NCO register                                 1        22
+Frequency word copies for the NCO add        1        21
+NCO register and its copies                  1        22
 ===========================================  =======  ===========
 
 The loop is 22 edges against the bound of 24, so at most two stages can be
@@ -223,6 +223,10 @@ while b < W. The window ending at block b is centred on block
 k = b - A, where A = floor((W - 1) / 2). An even length therefore takes one
 more block before the centre than after it.
 
+The window register holds the negated sums -WX and -WY, the input of the
+CORDIC. A window sum is at most 21 x 64 x 127 = 170,688 in magnitude, so
+its negation always fits the 19 bits.
+
 5.3 Angle
 ---------
 
@@ -238,6 +242,20 @@ of (x0, y0) = (-WX, -WY):
    A = (2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5, 3, 1), which is
    round(2^14 atan(2^-i) / 2 pi). x and y are 21-bit signed and z wraps
    modulo 2^14.
+
+The CORDIC has six stages of two iterations, the first also holding the
+pre-rotation. Since (x0, y0) is registered, the operands of the
+pre-rotation and of iteration 0 follow from sign bits alone, and iteration 0
+gives x = |x0| + |y0| and y = r y0 - s x0, where r is -1 after a rotation
+and 1 otherwise and s is the sign of y0 (1 for zero). The one exception is
+y0 = 0 after a rotation, where y = x0. In every stage the direction of the
+second iteration is the sign of the first one's y, the last bit of the
+stage to settle, so both outcomes of the second iteration are formed and
+that sign selects one. Both forms give the iterations above bit for bit.
+The two sign bits of the window register each have a copy for the x
+operands of the first stage, and the sign of each stage's y has copies for
+the x and z selects of the next, so that these selects hang on flops of
+their own.
 
 5.4 Bias removal and unwrap
 ---------------------------
@@ -363,7 +381,13 @@ taken from the registered ``eq_valid``. The ramp of lane n in cycle t is
 
     r_n(t) = ((phi(t) + n f(t)) mod 2^20) >>> 12
 
-formed centrally at edge t and copied into each lane group at edge t + 1.
+Each lane group forms the ramps of its own lanes at edge t + 1 from copies
+that it loads at edge t: bits 17 to 0 of phi(t), and f(t) twice, one copy
+for each four lanes. The phase copy advances by 32 times the frequency copy
+of the cycle before, exactly as the NCO register does, so the only nets
+from the centre to the lane groups come straight from the frequency
+register. Each lane adds n f as at most three shifted copies of f, one for
+each canonical signed digit of n (31 f is 32 f - f).
 
 7.3 Range
 ---------
@@ -587,10 +611,12 @@ domain while the other is in reset are given in the interface document.
 Clock gates are the kit's integrated clock gate with test enable, behind
 ``cpr_clock_gate``. Each pipeline stage of each lane group has a gate
 enabled by the valid bit of that stage, and the block-rate stages of the
-estimator have gates enabled once a block. The sum RAM write control, the
-cycle and block counters, the synchronisers and the ring are not gated.
-With ``eq_valid`` low and the loop held, only the counters, the cumulative
-sum registers and the crossings run.
+estimator have gates enabled once a block. Each lane group takes its
+enables from its own copies of the valid pipeline, which synthesis keeps
+apart. The sum RAM write control, the cycle and block counters, the
+synchronisers and the ring are not gated. With ``eq_valid`` low and the
+loop held, only the counters, the cumulative sum registers and the
+crossings run.
 
 10.4 Modes
 ----------

@@ -10,7 +10,6 @@ module cpr_nco (
     input  wire        in_valid,
     input  wire [13:0] frequency,
     output reg  [13:0] delayed_frequency,
-    output reg  [19:0] phase,
     output reg  [15:0] state_phase,
     output reg  [13:0] state_frequency,
     output reg         state_valid
@@ -47,10 +46,13 @@ always @(posedge even_clk) begin
 end
 
 // Phase accumulator
-// The hold select is the registered valid, so the register runs one cycle
-// behind the input flops and the ramp adds the advance of the cycle in flight.
-// The register is left ungated, because the hold mux already does the work.
+// The hold select is the registered valid, so after edge t the register holds
+// the phase of cycle t. The lane groups keep their own copies of the low bits
+// for the ramps. The register is left ungated, because the hold mux already
+// does the work.
 wire [19:0] advance = {delayed_frequency[13], delayed_frequency, 5'd0};
+
+reg [19:0] phase;
 
 always @(posedge clk) begin
     if (rst) begin

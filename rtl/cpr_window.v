@@ -14,6 +14,8 @@ module cpr_window (
     input  wire [4:0]  window_length,
     output reg  [18:0] window_x,
     output reg  [18:0] window_y,
+    output reg         window_x_sign,
+    output reg         window_y_sign,
     output reg         window_valid,
     output reg         window_hold,
     output reg  [3:0]  centre_offset
@@ -112,7 +114,7 @@ cpr_ram_32x46 u_sum_ram (
 );
 
 // =============================================================================
-// Window sum, edge 2b + 8
+// Negated window sum, edge 2b + 8
 // =============================================================================
 
 // Entries older than block 0 read as zero, whatever the RAM holds.
@@ -122,6 +124,29 @@ wire [18:0] oldest_x     = before_start ? 19'd0 : stored[18:0];
 wire [18:0] oldest_y     = before_start ? 19'd0 : stored[37:19];
 wire [7:0]  oldest_count = before_start ? 8'd0 : stored[45:38];
 wire [7:0]  window_count = total_count - oldest_count;
+
+// The register takes the oldest sum less the newest, the negated window sum
+// that the CORDIC starts from. A window sum is at most 21 x 64 x 127 in size,
+// so its negation always fits the 19 bits.
+wire [18:0] negated_x = oldest_x - total_x;
+wire [18:0] negated_y = oldest_y - total_y;
+
+// Each sign bit has a copy, so that the CORDIC selects of its x and its y
+// operands hang on different flops. Synthesis would merge them back.
+(* keep *)
+always @(posedge even_clk) begin
+    if (rst) begin
+        window_x      <= 19'd0;
+        window_y      <= 19'd0;
+        window_x_sign <= 1'b0;
+        window_y_sign <= 1'b0;
+    end else begin
+        window_x      <= negated_x;
+        window_y      <= negated_y;
+        window_x_sign <= negated_x[18];
+        window_y_sign <= negated_y[18];
+    end
+end
 
 // Window change hold, counted from block 0
 reg  [4:0] hold_count;
@@ -140,8 +165,6 @@ always @(posedge even_clk) begin
         cumulative_x     <= 19'd0;
         cumulative_y     <= 19'd0;
         cumulative_count <= 8'd0;
-        window_x         <= 19'd0;
-        window_y         <= 19'd0;
         window_valid     <= 1'b0;
         window_hold      <= 1'b0;
         centre_offset    <= 4'd0;
@@ -151,8 +174,6 @@ always @(posedge even_clk) begin
         cumulative_x     <= total_x;
         cumulative_y     <= total_y;
         cumulative_count <= total_count;
-        window_x         <= total_x - oldest_x;
-        window_y         <= total_y - oldest_y;
         window_valid     <= window_count != 8'd0;
         window_hold      <= started & (hold_next != 5'd0);
         centre_offset    <= length_less_one[4:1];

@@ -96,45 +96,81 @@ end
 
 // valid_pipe[k] holds the valid bit of the cycle captured k edges earlier.
 // The lane groups take their gate enables from their own copies.
-reg         in_valid;
-reg  [3:0]  in_valid_group;
-reg  [44:1] valid_pipe;
-reg  [3:0]  west_valid_1;
-reg  [3:0]  west_valid_2;
-reg  [3:0]  west_valid_3;
-reg  [3:0]  east_valid_39;
-reg  [3:0]  east_valid_40;
-reg  [3:0]  east_valid_41;
-reg  [3:0]  east_valid_42;
-reg  [3:0]  east_valid_43;
+// Flat synthesis merges flops that share their input, which would leave one
+// flop driving the enables of every group. The copies are kept, and so is the
+// central pipeline, which would otherwise be merged into one of them.
+reg        in_valid;
+reg [44:1] valid_pipe;
 
+(* keep *)
 always @(posedge clk) begin
     if (rst) begin
-        in_valid       <= 1'b0;
-        in_valid_group <= 4'd0;
-        valid_pipe     <= 44'd0;
-        west_valid_1   <= 4'd0;
-        west_valid_2   <= 4'd0;
-        west_valid_3   <= 4'd0;
-        east_valid_39  <= 4'd0;
-        east_valid_40  <= 4'd0;
-        east_valid_41  <= 4'd0;
-        east_valid_42  <= 4'd0;
-        east_valid_43  <= 4'd0;
+        in_valid   <= 1'b0;
+        valid_pipe <= 44'd0;
     end else begin
-        in_valid       <= eq_valid;
-        in_valid_group <= {4{eq_valid}};
-        valid_pipe     <= {valid_pipe[43:1], in_valid};
-        west_valid_1   <= in_valid_group;
-        west_valid_2   <= west_valid_1;
-        west_valid_3   <= west_valid_2;
-        east_valid_39  <= {4{valid_pipe[38]}};
-        east_valid_40  <= east_valid_39;
-        east_valid_41  <= east_valid_40;
-        east_valid_42  <= east_valid_41;
-        east_valid_43  <= east_valid_42;
+        in_valid   <= eq_valid;
+        valid_pipe <= {valid_pipe[43:1], in_valid};
     end
 end
+
+wire [3:0] in_valid_group;
+wire [3:0] west_valid_1;
+wire [3:0] west_valid_2;
+wire [3:0] west_valid_3;
+wire [3:0] east_valid_39;
+wire [3:0] east_valid_40;
+wire [3:0] east_valid_41;
+wire [3:0] east_valid_42;
+wire [3:0] east_valid_43;
+
+generate
+    for (group = 0; group < 4; group = group + 1) begin : g_valid
+        reg valid_0;
+        reg valid_1;
+        reg valid_2;
+        reg valid_3;
+        reg valid_39;
+        reg valid_40;
+        reg valid_41;
+        reg valid_42;
+        reg valid_43;
+
+        (* keep *)
+        always @(posedge clk) begin
+            if (rst) begin
+                valid_0  <= 1'b0;
+                valid_1  <= 1'b0;
+                valid_2  <= 1'b0;
+                valid_3  <= 1'b0;
+                valid_39 <= 1'b0;
+                valid_40 <= 1'b0;
+                valid_41 <= 1'b0;
+                valid_42 <= 1'b0;
+                valid_43 <= 1'b0;
+            end else begin
+                valid_0  <= eq_valid;
+                valid_1  <= valid_0;
+                valid_2  <= valid_1;
+                valid_3  <= valid_2;
+                valid_39 <= valid_pipe[38];
+                valid_40 <= valid_39;
+                valid_41 <= valid_40;
+                valid_42 <= valid_41;
+                valid_43 <= valid_42;
+            end
+        end
+
+        assign in_valid_group[group] = valid_0;
+        assign west_valid_1[group]   = valid_1;
+        assign west_valid_2[group]   = valid_2;
+        assign west_valid_3[group]   = valid_3;
+        assign east_valid_39[group]  = valid_39;
+        assign east_valid_40[group]  = valid_40;
+        assign east_valid_41[group]  = valid_41;
+        assign east_valid_42[group]  = valid_42;
+        assign east_valid_43[group]  = valid_43;
+    end
+endgenerate
 
 assign fec_valid = valid_pipe[44];
 
@@ -216,7 +252,6 @@ endgenerate
 
 wire [13:0]  frequency;
 wire [13:0]  delayed_frequency;
-wire [19:0]  nco_phase;
 wire [15:0]  state_phase;
 wire [13:0]  state_frequency;
 wire         state_valid;
@@ -230,7 +265,6 @@ cpr_nco u_nco (
     .in_valid          (in_valid),
     .frequency         (frequency),
     .delayed_frequency (delayed_frequency),
-    .phase             (nco_phase),
     .state_phase       (state_phase),
     .state_frequency   (state_frequency),
     .state_valid       (state_valid)
@@ -242,7 +276,6 @@ cpr_ramp u_ramp (
     .scan_en           (scan_en),
     .eq_valid          (eq_valid),
     .in_valid_group    (in_valid_group),
-    .phase             (nco_phase),
     .frequency         (frequency),
     .lane_ramp         (lane_ramp)
 );
@@ -284,6 +317,8 @@ wire [12:0] cycle_x;
 wire [12:0] cycle_y;
 wire [18:0] window_x;
 wire [18:0] window_y;
+wire        window_x_sign;
+wire        window_y_sign;
 wire        window_valid;
 wire        window_change_hold;
 wire [3:0]  window_centre;
@@ -324,6 +359,8 @@ cpr_window u_window (
     .window_length (window_length),
     .window_x      (window_x),
     .window_y      (window_y),
+    .window_x_sign (window_x_sign),
+    .window_y_sign (window_y_sign),
     .window_valid  (window_valid),
     .window_hold   (window_change_hold),
     .centre_offset (window_centre)
@@ -332,15 +369,17 @@ cpr_window u_window (
 cpr_cordic #(
     .FLAG_BITS (6)
 ) u_cordic (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .odd_edge  (odd_edge),
-    .window_x  (window_x),
-    .window_y  (window_y),
-    .flags_in  ({window_change_hold, window_valid, window_centre}),
-    .angle     (cordic_angle),
-    .flags_out (cordic_flags)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .odd_edge      (odd_edge),
+    .window_x      (window_x),
+    .window_y      (window_y),
+    .window_x_sign (window_x_sign),
+    .window_y_sign (window_y_sign),
+    .flags_in      ({window_change_hold, window_valid, window_centre}),
+    .angle         (cordic_angle),
+    .flags_out     (cordic_flags)
 );
 
 cpr_unwrap u_unwrap (

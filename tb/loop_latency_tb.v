@@ -181,8 +181,14 @@ generate
                 errors = errors + 1;
             end
 
+            // The lane groups keep their own copies of the NCO phase bits
+            // that the ramps use, so each copy moves with the register.
             if (edge_number == LOAD) begin
-                dut.u_nco.phase = dut.u_nco.phase + DELTA;
+                dut.u_nco.phase                    = dut.u_nco.phase + DELTA;
+                dut.u_ramp.g_group[0].group_phase = dut.u_ramp.g_group[0].group_phase + DELTA[17:0];
+                dut.u_ramp.g_group[1].group_phase = dut.u_ramp.g_group[1].group_phase + DELTA[17:0];
+                dut.u_ramp.g_group[2].group_phase = dut.u_ramp.g_group[2].group_phase + DELTA[17:0];
+                dut.u_ramp.g_group[3].group_phase = dut.u_ramp.g_group[3].group_phase + DELTA[17:0];
             end
 
             if (edge_number > LOAD) begin
