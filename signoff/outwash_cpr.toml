@@ -92,29 +92,46 @@ workload = "test=workload"
 mode     = "func"
 
 # Flip-chip bumps of 16 um sit on a staggered grid, each rail about 50 um
-# apart, in four rows 28 um apart. Each bump feeds the M9 strap under it at
-# three points across the pad. The x positions are strap centres, which keep
-# their place from the core's west edge whatever the outline.
+# apart, in four rows 28 um apart. Each bump lands on the M9 strap of its
+# rail under the pad and feeds it at eight points across the 4 um strap and
+# 12 um along it. The x positions are strap centres, counted from the die's
+# west edge.
 [power.sources]
 VDD = [
-  ["M9", 30.96, 12.0], ["M9", 30.96, 18.0], ["M9", 30.96, 24.0],
-  ["M9", 117.36, 12.0], ["M9", 117.36, 18.0], ["M9", 117.36, 24.0],
-  ["M9", 74.16, 40.0], ["M9", 74.16, 46.0], ["M9", 74.16, 52.0],
-  ["M9", 160.56, 40.0], ["M9", 160.56, 46.0], ["M9", 160.56, 52.0],
-  ["M9", 30.96, 68.0], ["M9", 30.96, 74.0], ["M9", 30.96, 80.0],
-  ["M9", 117.36, 68.0], ["M9", 117.36, 74.0], ["M9", 117.36, 80.0],
-  ["M9", 74.16, 96.0], ["M9", 74.16, 102.0], ["M9", 74.16, 108.0],
-  ["M9", 160.56, 96.0], ["M9", 160.56, 102.0], ["M9", 160.56, 108.0],
+  ["M9", 29.76, 12.0], ["M9", 32.16, 12.0], ["M9", 29.76, 16.0], ["M9", 32.16, 16.0],
+  ["M9", 29.76, 20.0], ["M9", 32.16, 20.0], ["M9", 29.76, 24.0], ["M9", 32.16, 24.0],
+  ["M9", 116.16, 12.0], ["M9", 118.56, 12.0], ["M9", 116.16, 16.0], ["M9", 118.56, 16.0],
+  ["M9", 116.16, 20.0], ["M9", 118.56, 20.0], ["M9", 116.16, 24.0], ["M9", 118.56, 24.0],
+  ["M9", 72.96, 40.0], ["M9", 75.36, 40.0], ["M9", 72.96, 44.0], ["M9", 75.36, 44.0],
+  ["M9", 72.96, 48.0], ["M9", 75.36, 48.0], ["M9", 72.96, 52.0], ["M9", 75.36, 52.0],
+  ["M9", 159.36, 40.0], ["M9", 161.76, 40.0], ["M9", 159.36, 44.0], ["M9", 161.76, 44.0],
+  ["M9", 159.36, 48.0], ["M9", 161.76, 48.0], ["M9", 159.36, 52.0], ["M9", 161.76, 52.0],
+  ["M9", 29.76, 68.0], ["M9", 32.16, 68.0], ["M9", 29.76, 72.0], ["M9", 32.16, 72.0],
+  ["M9", 29.76, 76.0], ["M9", 32.16, 76.0], ["M9", 29.76, 80.0], ["M9", 32.16, 80.0],
+  ["M9", 116.16, 68.0], ["M9", 118.56, 68.0], ["M9", 116.16, 72.0], ["M9", 118.56, 72.0],
+  ["M9", 116.16, 76.0], ["M9", 118.56, 76.0], ["M9", 116.16, 80.0], ["M9", 118.56, 80.0],
+  ["M9", 72.96, 96.0], ["M9", 75.36, 96.0], ["M9", 72.96, 100.0], ["M9", 75.36, 100.0],
+  ["M9", 72.96, 104.0], ["M9", 75.36, 104.0], ["M9", 72.96, 108.0], ["M9", 75.36, 108.0],
+  ["M9", 159.36, 96.0], ["M9", 161.76, 96.0], ["M9", 159.36, 100.0], ["M9", 161.76, 100.0],
+  ["M9", 159.36, 104.0], ["M9", 161.76, 104.0], ["M9", 159.36, 108.0], ["M9", 161.76, 108.0],
 ]
 VSS = [
-  ["M9", 70.96, 12.0], ["M9", 70.96, 18.0], ["M9", 70.96, 24.0],
-  ["M9", 157.36, 12.0], ["M9", 157.36, 18.0], ["M9", 157.36, 24.0],
-  ["M9", 27.76, 40.0], ["M9", 27.76, 46.0], ["M9", 27.76, 52.0],
-  ["M9", 114.16, 40.0], ["M9", 114.16, 46.0], ["M9", 114.16, 52.0],
-  ["M9", 70.96, 68.0], ["M9", 70.96, 74.0], ["M9", 70.96, 80.0],
-  ["M9", 157.36, 68.0], ["M9", 157.36, 74.0], ["M9", 157.36, 80.0],
-  ["M9", 27.76, 96.0], ["M9", 27.76, 102.0], ["M9", 27.76, 108.0],
-  ["M9", 114.16, 96.0], ["M9", 114.16, 102.0], ["M9", 114.16, 108.0],
+  ["M9", 67.56, 12.0], ["M9", 69.96, 12.0], ["M9", 67.56, 16.0], ["M9", 69.96, 16.0],
+  ["M9", 67.56, 20.0], ["M9", 69.96, 20.0], ["M9", 67.56, 24.0], ["M9", 69.96, 24.0],
+  ["M9", 153.96, 12.0], ["M9", 156.36, 12.0], ["M9", 153.96, 16.0], ["M9", 156.36, 16.0],
+  ["M9", 153.96, 20.0], ["M9", 156.36, 20.0], ["M9", 153.96, 24.0], ["M9", 156.36, 24.0],
+  ["M9", 24.36, 40.0], ["M9", 26.76, 40.0], ["M9", 24.36, 44.0], ["M9", 26.76, 44.0],
+  ["M9", 24.36, 48.0], ["M9", 26.76, 48.0], ["M9", 24.36, 52.0], ["M9", 26.76, 52.0],
+  ["M9", 110.76, 40.0], ["M9", 113.16, 40.0], ["M9", 110.76, 44.0], ["M9", 113.16, 44.0],
+  ["M9", 110.76, 48.0], ["M9", 113.16, 48.0], ["M9", 110.76, 52.0], ["M9", 113.16, 52.0],
+  ["M9", 67.56, 68.0], ["M9", 69.96, 68.0], ["M9", 67.56, 72.0], ["M9", 69.96, 72.0],
+  ["M9", 67.56, 76.0], ["M9", 69.96, 76.0], ["M9", 67.56, 80.0], ["M9", 69.96, 80.0],
+  ["M9", 153.96, 68.0], ["M9", 156.36, 68.0], ["M9", 153.96, 72.0], ["M9", 156.36, 72.0],
+  ["M9", 153.96, 76.0], ["M9", 156.36, 76.0], ["M9", 153.96, 80.0], ["M9", 156.36, 80.0],
+  ["M9", 24.36, 96.0], ["M9", 26.76, 96.0], ["M9", 24.36, 100.0], ["M9", 26.76, 100.0],
+  ["M9", 24.36, 104.0], ["M9", 26.76, 104.0], ["M9", 24.36, 108.0], ["M9", 26.76, 108.0],
+  ["M9", 110.76, 96.0], ["M9", 113.16, 96.0], ["M9", 110.76, 100.0], ["M9", 113.16, 100.0],
+  ["M9", 110.76, 104.0], ["M9", 113.16, 104.0], ["M9", 110.76, 108.0], ["M9", 113.16, 108.0],
 ]
 
 # -----------------------------------------------------------------------------
