@@ -22,11 +22,19 @@ p8        8             placement   84938  -72        -8.4      .         .     
 p8        8             clock tree  85974  -106       -21.0     met       .         .            187.1 x 116.9
 ci        8             global pl.  .      .          .         .         .         .            187.1 x 116.9
 der       8             placement   84003  -116       -15.9     .         .         .            181.4 x 113.4
+est       8             placement   .      -65        -3.9      .         .         .            186.2 x 116.4
+full1     8             placement   86525  -75        -7.0      .         .         .            183.6 x 114.8
+full1     8             clock tree  87598  -74        -1.4      met       .         .            183.6 x 114.8
+full1     8             global rt.  90663  -101       -3.0      met       0         .            183.6 x 114.8
+full1     8             final       90663  -65        -1.1      +6 ps     0         0            183.6 x 114.8
 ========  ============  ==========  =====  =========  ========  ========  ========  ===========  ==========
 
 Cells at synthesis are Yosys's count after ABC with the flow's speed
 script, buffers included. Cells at placement are the standard cells of the
-detailed placement, taps and placement buffers included.
+detailed placement, taps and placement buffers included. Timing after the
+clock tree is propagated, and the final row of run full1 is sign-off's
+reading with extracted parasitics; hold there is the worst over both
+corners and modes.
 
 2. Records
 ==========
@@ -190,3 +198,87 @@ estimator paths came out worse in this run (the north ramp group at
 before) although their RTL is unchanged. Two syntheses of almost the same
 RTL differed by up to 50 ps on paths that neither touched, so single runs
 compare to about that accuracy. The clock tree and routing were not run.
+
+2.6 Estimator paths (est)
+-------------------------
+
+The first CORDIC stages held two dependent micro-rotations each, and the
+window register fed the pre-rotation through a wide zero test. Each stage
+now forms both outcomes of its second rotation and lets the sign of the
+first select at the end, written as an AND-OR so that synthesis keeps the
+two adders apart. The window register holds the negated sum, so the
+pre-rotation needs sign bits only. Each lane group keeps its own copy of
+NCO bits 17 to 0 and of the frequency word, and forms n f from at most
+three shifted terms. A multicycle CORDIC of three stages was tried first
+and dropped, because the scan swap strips the exception's end points and
+ABC would relax every other path to the four-iteration depth it cannot
+know is multicycle.
+
+The following table gives slack in ps on the placed database before setup
+repair, against a placement of the earlier RTL with the same flow.
+
+=============================  ========  =======
+Path                           Before    est
+=============================  ========  =======
+Window to CORDIC stage 0       -49.2     -55.3
+CORDIC stage 0 to 1            -73.1     -34.8
+Lane-group ramp                -74.8     -65.4
+Design WNS                     -74.8     -65.4
+Design TNS (ns)                -7.01     -3.91
+=============================  ========  =======
+
+Flat synthesis had merged the replicated valid flops into one flop that
+served the whole die. A keep attribute on each copy's always block now
+holds them apart (four flops for each of valid 0 to 3 and 39 to 43 in the
+netlist). The bench passes bit-exact in all twelve runs, and mutants
+rose to 27 of 30.
+
+2.7 First full pass (full1)
+---------------------------
+
+Run full1 took the RTL of commit 5205483 through the whole flow at eight
+threads and the whole sign-off run (``signoff run`` at commit 81c9217,
+variant base). Synthesis took 4 minutes, placement 18, the clock tree and
+its repair 40, global routing and repair 30, detailed routing 45 (23,534
+violations in the first pass, 0 after the sixth) and the final stage 10.
+Global routing had no overflow, with 45% of M2 and under 25% of every
+other layer in use.
+
+Before the tree the flow read the scan enable as a constant, so its
+4,909-load net was never buffered (an arrival of 40 ns at placement).
+The flow now leaves ``scan_en`` and ``test_mode`` free with a setup false
+path, and sign-off still holds them by case analysis in each mode. The
+register file clock pins were taken off the clock net before the tree and
+hung on the ungated nets that feed clock gates, which gave them 214 ps of
+insertion delay against up to 437 ps at the flops after the tree. Hold
+was met at sign-off, with 6 ps to spare at the worst endpoint. The route stage left 195,851
+filler supply pins unconnected, and a scripted step now joins them.
+
+Sign-off failed four checks and passed 24, DRC, LVS, equivalence, the
+netlist against the RTL, gate-level simulation, crossings and hold among
+them::
+
+  FAIL  electrical   12 of 13 items passed
+          fail port_buffers: 17 ports meet logic with no buffer or pad between: scan_out[0], ...
+  FAIL  slack        35 of 36 items passed
+          fail setup/func/SS: -0.064843 ns (at least 0), u_cordic.g_stage[1].g_vector.x[8]/QN
+          to u_cordic.g_stage[2].g_vector.y[18]/D; 52 of 10336 endpoints miss, by 1.145 ns in all
+  FAIL  clocks       14 of 16 items passed
+          fail slew/func/TT: 73.427 ps (at most 60), valid_pipe[44]/CLK; 3 of 4909 pins over
+  FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 5.9656 % (at most 3), 41.8 mV at u_delay_line.u_sym_ram0.u_regfile
+          fail drop/VSS: 6.9071 % (at most 3), 48.3 mV at u_window.u_sum_ram.u_regfile
+  SIGNOFF FAIL outwash_cpr (not signed off): 24 passed; failed: ir, slack, clocks, electrical
+
+The setup misses are the CORDIC stages and lane ramps that section 2.6
+shortens. The scan outputs were driven straight from the last flop of
+each chain, and stitching now places a port buffer at each. The slow
+clock pins sat on one leaf of 82 um of the ungated register tree, so
+clusters are now held to 20 sinks and 20 um. The drop is spread over the
+grid, with an average of 20 mV on VDD and 24 mV on VSS at 96 mW, and the
+M8 and M9 straps, at 0.4 ohm a square, carry all of it from the bumps.
+They are now 4 um wide every 10.8 um for each rail, and each bump feeds
+its strap over the area of its pad. Full-load power was 96.0 mW with the
+register files at their planned 2.0 and 1.0 mW. The routed picture is
+``runs/outwash_cpr_routed.png``. Run full2 takes these fixes and the RTL of
+sections 2.5 and 2.6 through the flow again.
