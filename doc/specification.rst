@@ -627,6 +627,25 @@ reset synchronisers are bypassed. Chains 0 to 15 hold the main-domain flops
 by location and chain 16 the ring-domain flops. Synchroniser flops are not
 in any chain.
 
+10.5 Clock tree
+---------------
+
+Each clock has its own tree, built by the flow from its pin at the north
+edge with BUFx12 buffers and clock wires estimated on M5. Leaf clusters
+hold at most 20 sinks within 20 um. There is one level of clock gating:
+each pipeline stage of each lane group, and each block-rate stage of the
+estimator, has its own gate, and the tree builder places a subtree behind
+each gate. The plan's second level (a gate per band and lane group near
+the trunk) is not built.
+
+The twelve register file clock pins are taken off the clock net before the
+tree is built, so that the tree builder makes no macro tree for them, and
+are then joined to the nearest ungated net of the tree that feeds clock
+gates. The register files are therefore clocked a gate delay and a leaf
+subtree ahead of the flops, which covers the 50 ps of hold at their inputs
+and gives the time back to their read paths. Port budgets count from the
+mean clock arrival at the registers once the tree is built.
+
 11. Floorplan
 =============
 
@@ -654,6 +673,28 @@ Signals use M1 to M7, and M8 and M9 carry power only. The supply pins are
 the M9 straps. The outline is 1.6 times as wide as it is tall, sized at
 53% utilization of the core with the macros counted.
 
+11.1 Power grid
+---------------
+
+The following table gives the grid. Each rail's M8 and M9 straps are the
+block's supply pins. The register files bring their supplies as M4 bars,
+which short M5 straps every 2.16 um join to the M6 straps of the core grid.
+
+=======  ========  ===========  ==========================================
+Layer    Width     Pitch        Use
+=======  ========  ===========  ==========================================
+M1, M2   0.018 um  0.54 um      Rails along the rows
+M5       0.12 um   5.4 um       Each rail, signals between
+M6       0.288 um  5.4 um       Each rail, signals between
+M7       0.544 um  10.8 um      Each rail, signals between
+M8, M9   4.0 um    10.8 um      Each rail, power only
+=======  ========  ===========  ==========================================
+
+The chip feeds the block through 16 um flip-chip bumps, eight for each
+rail, on a staggered grid about 50 um apart. Each bump lands on an M9
+strap of its rail. At the block's power density of about 4.6 W/mm2 the
+upper straps carry most of the drop, which is why M8 and M9 are wide.
+
 12. Size
 ========
 
@@ -674,3 +715,12 @@ PHASE_BITS    Cells    Area (um2)
 derotation angle then has a step of 1/256 turn and, being taken at the
 middle of its step, an error of at most 0.7 degrees, which is 0.4 LSB at
 the largest output. The outline is sized from this synthesis (section 11).
+
+13. RTL freeze
+==============
+
+The RTL is frozen at commit a681bfc. After the freeze an RTL change needs a
+reason from a report, a review or a failing test, written in its commit
+message. The frozen outline is the one sized from the synthesis of that
+RTL: a core of 182.304 by 113.940 um and a die of 186.624 by 118.260 um
+(run full2).

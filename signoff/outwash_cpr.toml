@@ -92,46 +92,61 @@ workload = "test=workload"
 mode     = "func"
 
 # Flip-chip bumps of 16 um sit on a staggered grid, each rail about 50 um
-# apart, in four rows 28 um apart. Each bump lands on the M9 strap of its
-# rail under the pad and feeds it at eight points across the 4 um strap and
-# 12 um along it. The x positions are strap centres, counted from the die's
-# west edge.
+# apart, in four rows 28 um apart. Each pad covers three M9 straps of its
+# rail, 5.4 um apart, and feeds each at four points 4 um apart along it.
+# The x positions are strap centres, counted from the die's west edge.
 [power.sources]
 VDD = [
-  ["M9", 29.76, 12.0], ["M9", 32.16, 12.0], ["M9", 29.76, 16.0], ["M9", 32.16, 16.0],
-  ["M9", 29.76, 20.0], ["M9", 32.16, 20.0], ["M9", 29.76, 24.0], ["M9", 32.16, 24.0],
-  ["M9", 116.16, 12.0], ["M9", 118.56, 12.0], ["M9", 116.16, 16.0], ["M9", 118.56, 16.0],
-  ["M9", 116.16, 20.0], ["M9", 118.56, 20.0], ["M9", 116.16, 24.0], ["M9", 118.56, 24.0],
-  ["M9", 72.96, 40.0], ["M9", 75.36, 40.0], ["M9", 72.96, 44.0], ["M9", 75.36, 44.0],
-  ["M9", 72.96, 48.0], ["M9", 75.36, 48.0], ["M9", 72.96, 52.0], ["M9", 75.36, 52.0],
-  ["M9", 159.36, 40.0], ["M9", 161.76, 40.0], ["M9", 159.36, 44.0], ["M9", 161.76, 44.0],
-  ["M9", 159.36, 48.0], ["M9", 161.76, 48.0], ["M9", 159.36, 52.0], ["M9", 161.76, 52.0],
-  ["M9", 29.76, 68.0], ["M9", 32.16, 68.0], ["M9", 29.76, 72.0], ["M9", 32.16, 72.0],
-  ["M9", 29.76, 76.0], ["M9", 32.16, 76.0], ["M9", 29.76, 80.0], ["M9", 32.16, 80.0],
-  ["M9", 116.16, 68.0], ["M9", 118.56, 68.0], ["M9", 116.16, 72.0], ["M9", 118.56, 72.0],
-  ["M9", 116.16, 76.0], ["M9", 118.56, 76.0], ["M9", 116.16, 80.0], ["M9", 118.56, 80.0],
-  ["M9", 72.96, 96.0], ["M9", 75.36, 96.0], ["M9", 72.96, 100.0], ["M9", 75.36, 100.0],
-  ["M9", 72.96, 104.0], ["M9", 75.36, 104.0], ["M9", 72.96, 108.0], ["M9", 75.36, 108.0],
-  ["M9", 159.36, 96.0], ["M9", 161.76, 96.0], ["M9", 159.36, 100.0], ["M9", 161.76, 100.0],
-  ["M9", 159.36, 104.0], ["M9", 161.76, 104.0], ["M9", 159.36, 108.0], ["M9", 161.76, 108.0],
+  ["M9", 24.56, 12.0], ["M9", 24.56, 16.0], ["M9", 24.56, 20.0], ["M9", 24.56, 24.0],
+  ["M9", 29.96, 12.0], ["M9", 29.96, 16.0], ["M9", 29.96, 20.0], ["M9", 29.96, 24.0],
+  ["M9", 35.36, 12.0], ["M9", 35.36, 16.0], ["M9", 35.36, 20.0], ["M9", 35.36, 24.0],
+  ["M9", 110.96, 12.0], ["M9", 110.96, 16.0], ["M9", 110.96, 20.0], ["M9", 110.96, 24.0],
+  ["M9", 116.36, 12.0], ["M9", 116.36, 16.0], ["M9", 116.36, 20.0], ["M9", 116.36, 24.0],
+  ["M9", 121.76, 12.0], ["M9", 121.76, 16.0], ["M9", 121.76, 20.0], ["M9", 121.76, 24.0],
+  ["M9", 67.76, 40.0], ["M9", 67.76, 44.0], ["M9", 67.76, 48.0], ["M9", 67.76, 52.0],
+  ["M9", 73.16, 40.0], ["M9", 73.16, 44.0], ["M9", 73.16, 48.0], ["M9", 73.16, 52.0],
+  ["M9", 78.56, 40.0], ["M9", 78.56, 44.0], ["M9", 78.56, 48.0], ["M9", 78.56, 52.0],
+  ["M9", 154.16, 40.0], ["M9", 154.16, 44.0], ["M9", 154.16, 48.0], ["M9", 154.16, 52.0],
+  ["M9", 159.56, 40.0], ["M9", 159.56, 44.0], ["M9", 159.56, 48.0], ["M9", 159.56, 52.0],
+  ["M9", 164.96, 40.0], ["M9", 164.96, 44.0], ["M9", 164.96, 48.0], ["M9", 164.96, 52.0],
+  ["M9", 24.56, 68.0], ["M9", 24.56, 72.0], ["M9", 24.56, 76.0], ["M9", 24.56, 80.0],
+  ["M9", 29.96, 68.0], ["M9", 29.96, 72.0], ["M9", 29.96, 76.0], ["M9", 29.96, 80.0],
+  ["M9", 35.36, 68.0], ["M9", 35.36, 72.0], ["M9", 35.36, 76.0], ["M9", 35.36, 80.0],
+  ["M9", 110.96, 68.0], ["M9", 110.96, 72.0], ["M9", 110.96, 76.0], ["M9", 110.96, 80.0],
+  ["M9", 116.36, 68.0], ["M9", 116.36, 72.0], ["M9", 116.36, 76.0], ["M9", 116.36, 80.0],
+  ["M9", 121.76, 68.0], ["M9", 121.76, 72.0], ["M9", 121.76, 76.0], ["M9", 121.76, 80.0],
+  ["M9", 67.76, 96.0], ["M9", 67.76, 100.0], ["M9", 67.76, 104.0], ["M9", 67.76, 108.0],
+  ["M9", 73.16, 96.0], ["M9", 73.16, 100.0], ["M9", 73.16, 104.0], ["M9", 73.16, 108.0],
+  ["M9", 78.56, 96.0], ["M9", 78.56, 100.0], ["M9", 78.56, 104.0], ["M9", 78.56, 108.0],
+  ["M9", 154.16, 96.0], ["M9", 154.16, 100.0], ["M9", 154.16, 104.0], ["M9", 154.16, 108.0],
+  ["M9", 159.56, 96.0], ["M9", 159.56, 100.0], ["M9", 159.56, 104.0], ["M9", 159.56, 108.0],
+  ["M9", 164.96, 96.0], ["M9", 164.96, 100.0], ["M9", 164.96, 104.0], ["M9", 164.96, 108.0],
 ]
 VSS = [
-  ["M9", 67.56, 12.0], ["M9", 69.96, 12.0], ["M9", 67.56, 16.0], ["M9", 69.96, 16.0],
-  ["M9", 67.56, 20.0], ["M9", 69.96, 20.0], ["M9", 67.56, 24.0], ["M9", 69.96, 24.0],
-  ["M9", 153.96, 12.0], ["M9", 156.36, 12.0], ["M9", 153.96, 16.0], ["M9", 156.36, 16.0],
-  ["M9", 153.96, 20.0], ["M9", 156.36, 20.0], ["M9", 153.96, 24.0], ["M9", 156.36, 24.0],
-  ["M9", 24.36, 40.0], ["M9", 26.76, 40.0], ["M9", 24.36, 44.0], ["M9", 26.76, 44.0],
-  ["M9", 24.36, 48.0], ["M9", 26.76, 48.0], ["M9", 24.36, 52.0], ["M9", 26.76, 52.0],
-  ["M9", 110.76, 40.0], ["M9", 113.16, 40.0], ["M9", 110.76, 44.0], ["M9", 113.16, 44.0],
-  ["M9", 110.76, 48.0], ["M9", 113.16, 48.0], ["M9", 110.76, 52.0], ["M9", 113.16, 52.0],
-  ["M9", 67.56, 68.0], ["M9", 69.96, 68.0], ["M9", 67.56, 72.0], ["M9", 69.96, 72.0],
-  ["M9", 67.56, 76.0], ["M9", 69.96, 76.0], ["M9", 67.56, 80.0], ["M9", 69.96, 80.0],
-  ["M9", 153.96, 68.0], ["M9", 156.36, 68.0], ["M9", 153.96, 72.0], ["M9", 156.36, 72.0],
-  ["M9", 153.96, 76.0], ["M9", 156.36, 76.0], ["M9", 153.96, 80.0], ["M9", 156.36, 80.0],
-  ["M9", 24.36, 96.0], ["M9", 26.76, 96.0], ["M9", 24.36, 100.0], ["M9", 26.76, 100.0],
-  ["M9", 24.36, 104.0], ["M9", 26.76, 104.0], ["M9", 24.36, 108.0], ["M9", 26.76, 108.0],
-  ["M9", 110.76, 96.0], ["M9", 113.16, 96.0], ["M9", 110.76, 100.0], ["M9", 113.16, 100.0],
-  ["M9", 110.76, 104.0], ["M9", 113.16, 104.0], ["M9", 110.76, 108.0], ["M9", 113.16, 108.0],
+  ["M9", 65.06, 12.0], ["M9", 65.06, 16.0], ["M9", 65.06, 20.0], ["M9", 65.06, 24.0],
+  ["M9", 70.46, 12.0], ["M9", 70.46, 16.0], ["M9", 70.46, 20.0], ["M9", 70.46, 24.0],
+  ["M9", 75.86, 12.0], ["M9", 75.86, 16.0], ["M9", 75.86, 20.0], ["M9", 75.86, 24.0],
+  ["M9", 151.46, 12.0], ["M9", 151.46, 16.0], ["M9", 151.46, 20.0], ["M9", 151.46, 24.0],
+  ["M9", 156.86, 12.0], ["M9", 156.86, 16.0], ["M9", 156.86, 20.0], ["M9", 156.86, 24.0],
+  ["M9", 162.26, 12.0], ["M9", 162.26, 16.0], ["M9", 162.26, 20.0], ["M9", 162.26, 24.0],
+  ["M9", 21.86, 40.0], ["M9", 21.86, 44.0], ["M9", 21.86, 48.0], ["M9", 21.86, 52.0],
+  ["M9", 27.26, 40.0], ["M9", 27.26, 44.0], ["M9", 27.26, 48.0], ["M9", 27.26, 52.0],
+  ["M9", 32.66, 40.0], ["M9", 32.66, 44.0], ["M9", 32.66, 48.0], ["M9", 32.66, 52.0],
+  ["M9", 108.26, 40.0], ["M9", 108.26, 44.0], ["M9", 108.26, 48.0], ["M9", 108.26, 52.0],
+  ["M9", 113.66, 40.0], ["M9", 113.66, 44.0], ["M9", 113.66, 48.0], ["M9", 113.66, 52.0],
+  ["M9", 119.06, 40.0], ["M9", 119.06, 44.0], ["M9", 119.06, 48.0], ["M9", 119.06, 52.0],
+  ["M9", 65.06, 68.0], ["M9", 65.06, 72.0], ["M9", 65.06, 76.0], ["M9", 65.06, 80.0],
+  ["M9", 70.46, 68.0], ["M9", 70.46, 72.0], ["M9", 70.46, 76.0], ["M9", 70.46, 80.0],
+  ["M9", 75.86, 68.0], ["M9", 75.86, 72.0], ["M9", 75.86, 76.0], ["M9", 75.86, 80.0],
+  ["M9", 151.46, 68.0], ["M9", 151.46, 72.0], ["M9", 151.46, 76.0], ["M9", 151.46, 80.0],
+  ["M9", 156.86, 68.0], ["M9", 156.86, 72.0], ["M9", 156.86, 76.0], ["M9", 156.86, 80.0],
+  ["M9", 162.26, 68.0], ["M9", 162.26, 72.0], ["M9", 162.26, 76.0], ["M9", 162.26, 80.0],
+  ["M9", 21.86, 96.0], ["M9", 21.86, 100.0], ["M9", 21.86, 104.0], ["M9", 21.86, 108.0],
+  ["M9", 27.26, 96.0], ["M9", 27.26, 100.0], ["M9", 27.26, 104.0], ["M9", 27.26, 108.0],
+  ["M9", 32.66, 96.0], ["M9", 32.66, 100.0], ["M9", 32.66, 104.0], ["M9", 32.66, 108.0],
+  ["M9", 108.26, 96.0], ["M9", 108.26, 100.0], ["M9", 108.26, 104.0], ["M9", 108.26, 108.0],
+  ["M9", 113.66, 96.0], ["M9", 113.66, 100.0], ["M9", 113.66, 104.0], ["M9", 113.66, 108.0],
+  ["M9", 119.06, 96.0], ["M9", 119.06, 100.0], ["M9", 119.06, 104.0], ["M9", 119.06, 108.0],
 ]
 
 # -----------------------------------------------------------------------------

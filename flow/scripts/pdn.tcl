@@ -27,10 +27,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
 # M8 and M9 carry the block's whole current from the bumps at about
 # 4.6 W/mm2. Straps of 1.6 um every 21.6 um dropped 6.0% on VDD and 6.9% on
-# VSS at sign-off, so each rail now takes 4 um of every 10.8 um, VDD first,
-# with the VDD centres where the bumps were.
-add_pdn_stripe -grid core -layer M8 -width 4.0   -spacing 1.4   -pitch 10.8 -offset 5.2 -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 4.0   -spacing 1.4   -pitch 10.8 -offset 5.2 -starts_with POWER
+# VSS at sign-off, so each rail now has 2 um straps, the widest the layers
+# allow, every 5.4 um, VDD first.
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 0.7   -pitch 5.4  -offset 6.2 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 0.7   -pitch 5.4  -offset 6.2 -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
