@@ -28,7 +28,7 @@ CHECK = FLOW_SDC=$(CURDIR)/flow/constraints/outwash_cpr.sdc RESULTS_DIR=$(RESULT
 
 .PHONY: cases bench synth floorplan place cts route final views signoff \
         ci-place early check-floorplan check-layout check-netlist check-loop-latency \
-        project-checks clean-flow test picture
+        project-checks clean-flow test picture scan-sim reset-sim power-ratios
 
 #==============================================================================
 # Model and bench
@@ -152,10 +152,77 @@ check-loop-latency:
 	vvp -n $(BUILD)/loop_latency/loop_latency.vvp | tee $(BUILD)/loop_latency/loop_latency.log
 	grep -q 'loop_latency: 0 misses' $(BUILD)/loop_latency/loop_latency.log
 
-project-checks: check-netlist check-layout check-loop-latency
+project-checks: check-netlist check-layout check-loop-latency scan-sim reset-sim power-ratios
 
 clean-flow:
 	rm -rf $(WORK)/results/asap7/outwash_cpr/$(VARIANT) $(LOGS) $(REPORTS) $(WORK)/objects/asap7/outwash_cpr/$(VARIANT)
+
+#==============================================================================
+# Gate-level checks
+#==============================================================================
+
+# Each check writes its own netlist from GATE_DB. While the layout is not
+# routed, an earlier database can be given with GATE_SPEF empty (parasitics
+# then estimated from placement) and CLOCK_TREE=0 before the clock tree.
+GATE_DB    ?= $(RESULTS)/6_final.odb
+GATE_SPEF  ?= $(RESULTS)/6_final.spef
+CLOCK_TREE ?= 1
+GATE       := $(BUILD)/gate
+RAM_MODELS := rtl/models/fakeregfile_64x64.v rtl/models/fakeregfile_32x46.v
+NETLIST     = openroad -no_init -exit scripts/write_netlist.tcl
+VERILATOR  := verilator --binary --timing -j 2 --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style
+
+# Runs of the bench for power, each with its window in ns. The windows leave
+# out reset, pipeline fill and, in idle, the traffic before and after.
+POWER_RUNS := workload:180:2660 half_first:180:2300 idle:800:1900
+
+scan-sim:
+	rm -rf $(GATE)/scan
+	mkdir -p $(GATE)/scan
+	DATABASE=$(GATE_DB) NETLIST=$(GATE)/scan/outwash_cpr.v $(NETLIST) > $(GATE)/scan/netlist.log 2>&1
+	DATABASE=$(GATE_DB) CHAINS=$(GATE)/scan/chains.hex \
+	  openroad -no_init -exit scripts/scan_chains.tcl 2>&1 | tee $(GATE)/scan/chains.log
+	grep -q 'scan_chains: 0 failures' $(GATE)/scan/chains.log
+	python3 scripts/cell_models.py $(GATE)/scan/outwash_cpr.v $(GATE)/scan/cells.v --sequential project
+	iverilog -g2012 -s cpr_scan_tb -o $(GATE)/scan/scan.vvp tb/cpr_scan_tb.sv \
+	  $(GATE)/scan/outwash_cpr.v $(GATE)/scan/cells.v $(RAM_MODELS) > $(GATE)/scan/build.log 2>&1
+	vvp -n $(GATE)/scan/scan.vvp +chains=$(GATE)/scan/chains.hex 2>&1 | tee $(GATE)/scan/sim.log
+	grep -q 'SCAN PASS' $(GATE)/scan/sim.log
+
+reset-sim:
+	rm -rf $(GATE)/reset
+	mkdir -p $(GATE)/reset
+	DATABASE=$(GATE_DB) NETLIST=$(GATE)/reset/outwash_cpr.v $(NETLIST) > $(GATE)/reset/netlist.log 2>&1
+	python3 scripts/cell_models.py $(GATE)/reset/outwash_cpr.v $(GATE)/reset/cells.v --sequential kit
+	iverilog -g2012 -s cpr_reset_tb -o $(GATE)/reset/reset.vvp tb/cpr_reset_tb.sv \
+	  $(GATE)/reset/outwash_cpr.v $(GATE)/reset/cells.v $(RAM_MODELS) > $(GATE)/reset/build.log 2>&1
+	vvp -n $(GATE)/reset/reset.vvp 2>&1 | tee $(GATE)/reset/sim.log
+	grep -q 'RESET PASS' $(GATE)/reset/sim.log
+
+# The dumps are large, so each is cut to its window at once and all are
+# removed after the power run.
+power-ratios:
+	rm -rf $(GATE)/power
+	mkdir -p $(GATE)/power
+	DATABASE=$(GATE_DB) NETLIST=$(GATE)/power/outwash_cpr.v $(NETLIST) > $(GATE)/power/netlist.log 2>&1
+	python3 scripts/cell_models.py $(GATE)/power/outwash_cpr.v $(GATE)/power/cells.v --sequential project
+	$(VERILATOR) --trace --trace-underscore --top-module cpr_activity -Mdir $(GATE)/power/obj \
+	  tb/cpr_activity.sv tb/cpr_tb.sv $(GATE)/power/outwash_cpr.v $(GATE)/power/cells.v $(RAM_MODELS) \
+	  > $(GATE)/power/build.log 2>&1
+	for entry in $(POWER_RUNS); do \
+	  set -- $$(echo $$entry | tr : ' '); \
+	  $(GATE)/power/obj/Vcpr_activity +test=$$1 +period_ns=0.889 +vcd=$(GATE)/power/$$1.full.vcd \
+	    +verilator+rand+reset+2 > $(GATE)/power/$$1.log 2>&1; \
+	  grep -q 'BENCH PASS' $(GATE)/power/$$1.log || { echo "power-ratios: $$1 fails on the netlist"; exit 1; }; \
+	  python3 scripts/vcd_window.py $(GATE)/power/$$1.full.vcd $(GATE)/power/$$1.vcd --from-ns $$2 --to-ns $$3 || exit 1; \
+	  rm $(GATE)/power/$$1.full.vcd; \
+	done
+	DATABASE=$(GATE_DB) SPEF=$(GATE_SPEF) CLOCK_TREE=$(CLOCK_TREE) FLOW_HOME=$(FLOW_HOME) \
+	  FLOW_SDC=flow/constraints/outwash_cpr.sdc FULL_VCD=$(GATE)/power/workload.vcd \
+	  HALF_VCD=$(GATE)/power/half_first.vcd IDLE_VCD=$(GATE)/power/idle.vcd \
+	  openroad -no_init -exit scripts/power_ratios.tcl 2>&1 | tee $(GATE)/power/power.log
+	rm -f $(GATE)/power/*.vcd
+	grep -q 'POWER PASS' $(GATE)/power/power.log
 
 #==============================================================================
 # Continuous integration

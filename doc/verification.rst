@@ -225,7 +225,140 @@ Fault                  Damage                                                   
 ``chain_cut``          One scan flop's SI tied back to its own QN                  ``scan_chains``
 =====================  ==========================================================  ======================
 
-7. Known weaknesses
+7. Gate-level checks
+======================
+
+The project's own gate-level checks cover what the sign-off command does
+not measure. Each is a make target that writes a netlist from the database
+named by ``GATE_DB`` (the variant's final database by default), prints its
+figures and exits non-zero on a miss, and ``make signoff`` runs all three.
+The following table lists them.
+
+==================  ==========  =====================================================================
+Target              Simulator   Check
+==================  ==========  =====================================================================
+``scan-sim``        Icarus      A flush and a pattern pass unchanged through every scan chain
+``reset-sim``       Icarus      No control output is unknown after both resets at their minimum length
+``power-ratios``    Verilator   Standard-cell power at idle and at half load against full load
+==================  ==========  =====================================================================
+
+7.1 Cell models
+---------------
+
+The kit's Verilog models cover the RVT cells only. ``scripts/cell_models.py``
+writes a model file for each netlist into the build, giving every LVT and
+SLVT cell the model of its RVT twin under its own name. The kit models its
+flops and clock gate with primitive tables, whose outputs change in the
+same time step as their clock. Behind the buffers of a clock tree a flop
+then takes the new value of a flop that is clocked a few delta cycles
+earlier, which Verilator was seen to do. The scan and power runs therefore
+replace SDFH, DFFHQN and ICG with the project's own models, which use
+nonblocking assignments. The reset run keeps the kit's models, because
+their handling of unknown values is what it checks, and a race between
+known values cannot make an output unknown.
+
+7.2 Scan shift
+--------------
+
+``scripts/scan_chains.tcl`` traces each chain from ``scan_out[n]`` back to
+``scan_in[n]`` through SI pins, buffers and inverters. SDFH has only an
+inverted output, so every flop inverts, and the script gives each chain's
+length and polarity. It fails where a chain passes through any other cell,
+loops, holds no flop or starts at another port, and it lists the scan flops
+that lie on no chain (the synchroniser stages).
+
+``tb/cpr_scan_tb.sv`` then holds ``test_mode`` and ``scan_en`` at 1 and runs
+both clocks at 10 ns in phase. Each chain is driven with 0 and then 1, each
+for as many cycles as the longest chain has flops, then with two such
+lengths of a pseudo-random sequence (a 16-bit LFSR with its own seed for
+each chain, so that two chains that trade places differ), then with 0 until
+the pattern is out. From the cycle in which a chain is first full, every
+``scan_out`` bit is compared with the bit shifted in, inverted where the
+chain inverts. Any mismatch, X or Z fails the run. The simulation has no
+delays, so it checks the connection and the shift function of every chain,
+while the shift timing is left to the sign-off timing of the ``shift``
+mode.
+
+7.3 Outputs after reset
+-----------------------
+
+``tb/cpr_reset_tb.sv`` starts from an unknown state. It holds ``rst_n`` and
+``ring_rst_n`` low together for 30 ns with both clocks running, releases
+them, and keeps ``eq_valid``, the ring controls, ``test_mode`` and
+``scan_en`` at 0. From the release it samples each output half a period
+after every edge of its clock, for 450 ``clk`` cycles and 40 ``ring_clk``
+cycles. The following table gives the outputs checked.
+
+==================  ==========  ===============================================
+Output              Clock       A miss is
+==================  ==========  ===============================================
+``fec_valid``       clk         X or Z, or 1
+``fec_data``        clk         X or Z in any bit, or not 0
+``ring_so``         ring_clk    X or Z
+``scan_out[15:0]``  clk         X or Z
+``scan_out[16]``    ring_clk    X or Z
+==================  ==========  ===============================================
+
+7.4 Idle and half-load power
+----------------------------
+
+``tb/cpr_activity.sv`` instantiates the bench unchanged and dumps the
+switching of the netlist from time zero. Three runs of the bench on the
+netlist give the activity, and each must end with ``BENCH PASS``.
+``scripts/vcd_window.py`` cuts each dump to a window of steady operation,
+given in the following table.
+
+=================  ============  ===============  =================================================
+Load               Run           Window (ns)      Content
+=================  ============  ===============  =================================================
+Full               workload      180 to 2660      Valid in every cycle
+Half               half_first    180 to 2300      Valid in the first cycle of every block
+Idle               idle          800 to 1900      ``eq_valid`` low, loop held by the hold bit,
+                                                  pipeline drained
+=================  ============  ===============  =================================================
+
+``scripts/power_ratios.tcl`` reads the typical Liberty of every threshold
+voltage and of the register files, the final database, its SPEF and the
+``func`` constraints, and reports power for each window. Standard-cell
+power is the total less the macros, and the check fails where idle power
+exceeds 15% of full load or half-load power exceeds 65%, or where a dump
+gives the activity of less than 95% of the netlist's pins. The activity has
+no delays, so glitches are not counted. Clock network pins take their
+activity from the clock definitions. Verilator's dump leaves out most edges
+of ``ring_clk`` and of the buffers that it merges with it, and the tool
+warns of a ring clock period of about 5 us, but the figures do not depend
+on those pins. On the database after clock tree synthesis, a workload dump
+from Icarus gave the same full-load figure as Verilator's to within 1 uW.
+
+The register files have only a typical Liberty view, whose power figures
+are not characterised from the macros. Their power is therefore reported
+apart as an estimate from the planning values of the sign-off limits,
+2.0 mW for each 64x64 and 1.0 mW for each 32x46, 10 mW in all at full load,
+and is not part of either ratio. The script also prints what the Liberty
+view gives, for reference only.
+
+7.5 Faults
+----------
+
+Each check is seen to fail once, on a damaged copy, through the faults of
+the sign-off configuration. The following table lists them.
+
+===================  ================  =====================================================  ===============
+Fault                Target            Damage                                                 Printed
+===================  ================  =====================================================  ===============
+scan_enable_cut      ``scan-sim``      SE of the last flop of chain 3 tied low                ``SCAN FAIL``
+valid_reset_cut      ``reset-sim``     The flop behind ``fec_valid`` takes its own output     ``RESET FAIL``
+power_idle_window    ``power-ratios``  Idle window moved onto the traffic of the idle run     ``POWER MISS``
+===================  ================  =====================================================  ===============
+
+Each fault was also run by hand, and the clean copy passed in every case.
+On the first routed database the scan fault gave 683 mismatches on chain 3
+and the reset fault left ``fec_valid`` unknown in all 450 samples. The
+power fault, run on the database after clock tree synthesis, gave idle
+power at 85% of full load. Two scan inputs exchanged between chains 1 and
+2 are caught before the simulation, by the chain trace.
+
+8. Known weaknesses
 ===================
 
 The following weaknesses were found by reading the model's results and are

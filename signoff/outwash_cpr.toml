@@ -187,3 +187,26 @@ build   = "DATABASE=build/flow/results/asap7/outwash_cpr/$variant/6_final.odb op
 needs   = ["build/flow/results/asap7/outwash_cpr/$variant/6_final.odb"]
 command = "make check-layout"
 says    = "does not reach scan_out"
+
+# Each gate-level check of the project is seen to fail once, on a damaged
+# copy of the final database or of its own settings.
+[[fault]]
+name    = "scan_enable_cut"
+build   = "openroad -no_init -exit tests/faults/scan_enable_cut.tcl"
+needs   = ["build/flow/results/asap7/outwash_cpr/$variant/6_final.odb"]
+command = "make scan-sim"
+says    = "SCAN FAIL"
+
+[[fault]]
+name    = "valid_reset_cut"
+build   = "openroad -no_init -exit tests/faults/valid_reset_cut.tcl"
+needs   = ["build/flow/results/asap7/outwash_cpr/$variant/6_final.odb"]
+command = "make reset-sim"
+says    = "RESET FAIL"
+
+[[fault]]
+patch   = "tests/faults/power_idle_window.patch"
+needs   = ["build/flow/results/asap7/outwash_cpr/$variant/6_final.odb",
+           "build/flow/results/asap7/outwash_cpr/$variant/6_final.spef"]
+command = "make power-ratios"
+says    = "POWER MISS"

@@ -43,7 +43,9 @@ latest measured figure and the run that gave it.
 | Starting utilization, outline            | 53%, 1.6:1            | 53.1%, core 187.1 x 116.9 um, die 191.4 x 121.2 um | run trial8    |
 | Clock-gated flops                        | at least 90%          | 95.8% (4,586 of 4,787, RTL)     | RTL register count               |
 | SLVT share                               | at most 32%           | 19% of synthesized cells        | synthesis `trial8`               |
-| Hold at FF, IR drop, idle and half-load power, DRC, LVS | as specified | not measured yet       | needs a routed design            |
+| Idle standard-cell power                 | at most 15% of full load | 6.2% (3.08 of 49.50 mW, typical) | `make power-ratios`, first routed database |
+| Half-load standard-cell power            | at most 65% of full load | 56.0% (27.73 mW)             | `make power-ratios`, first routed database |
+| Hold at FF, IR drop, DRC, LVS            | as specified          | not measured yet                | needs a routed design            |
 
 ## Running
 
@@ -58,6 +60,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make bench`         | `signoff` on lock, design and bench                                    |
 | `make place`         | Synthesis, floorplan and placement with timing                         |
 | `make cts`, `route`, `final` | Later stages of the flow                                       |
+| `make scan-sim`, `reset-sim`, `power-ratios` | The project's gate-level checks on the final database (scan shift, outputs after reset, idle and half-load power) |
 | `make views`         | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/views`            |
 | `make signoff`       | The whole sign-off run from a clean checkout                           |
 
@@ -70,8 +73,9 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `doc/`       | Specification, interface, verification plan, design review, integration notes |
 | `rtl/`       | Verilog of the block; `rtl/models/` holds simulation models of the macros |
 | `model/`     | Reference model, its self-check and the case generator                    |
-| `tb/`        | Self-checking testbench                                                   |
+| `tb/`        | Self-checking testbench, and the gate-level scan, reset and activity benches |
 | `tests/cases/` | Generated bench cases (written by `model/gen_cases.py`)                 |
+| `tests/faults/` | Deliberate damage that each gate-level check must catch                |
 | `flow/`      | ORFS configuration, constraints and the project's Tcl hooks               |
 | `signoff/`   | Sign-off configuration, locked limits and the pending list                |
 | `scripts/`   | The project's own target checks                                           |
