@@ -9,43 +9,57 @@ returns the 32 symbols derotated as 6-bit I/Q to the FEC, 44 cycles later.
 It is hardened as one flat ASAP7 macro, `outwash_cpr`, with six register
 file macros; the chip carries eight instances.
 
-![Placed layout](runs/outwash_cpr_placed.png)
+![Routed layout](runs/outwash_cpr_routed.png)
 
-The picture is the placed design of run `p8`, drawn by `make place` and halved by `make picture` (see `runs/runs.rst`): input
+The picture is the routed design of run `full1` (`runs/runs.rst`, section
+2.7), from the flow's final report, halved by `scripts/png_half.py`: input
 and sector logic in the west, the symbol RAMs in two staggered columns with
-the estimator RAMs between them, and the derotator slices in the east.
+the estimator RAMs between them, the derotator slices in the east, and the
+M8 and M9 power straps over all of it.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the
-testbench, the constraints and the flow through placement are complete at
-full size; clock tree, routing, GDS and the full sign-off run are the next
-work, and every item still open is listed in `signoff/pending` and below.
-Placed timing misses the 889 ps clock by 71.7 ps, in the first CORDIC
-stages and the north ramp group (`runs/runs.rst`, section 2.3), and the
-block is 1.7 times the planned 50,000 cells even at the smallest phase
-width the specification allows.
+The design is **not signed off**. The RTL is frozen at commit `a681bfc`
+(specification, section 13), with a die of 186.624 x 118.260 um. Run
+`full1` took the RTL before the last timing rework through routing, GDS
+and the whole sign-off run: 24 checks passed, DRC, LVS, equivalence,
+gate-level simulation, crossings and hold among them, and four failed
+(setup, static IR drop, clock slew on three pins and unbuffered scan
+outputs). The flow and grid now carry a fix for each of the last three,
+and run `full2` takes the frozen RTL through the same flow. Every open item
+is listed in `signoff/pending`. Placed timing misses the goal of -44 ps by
+13 ps, and the block is about 1.7 times the planned 50,000 cells even at
+the smallest phase width the specification allows.
 
 ## Targets and results
 
 The following table compares each target of the specification with the
 latest measured figure and the run that gave it.
 
-| Target                                   | Limit                 | Measured                        | Run                              |
-|------------------------------------------|-----------------------|---------------------------------|----------------------------------|
-| Throughput                               | 32 symbols a cycle    | 32                              | signoff bench, `workload`        |
-| Input-to-output latency                  | at most 44, same in every run | 44 in all twelve runs   | signoff bench                    |
-| Frequency loop latency                   | at most 24 cycles     | 22                              | model (`gen_cases.py --latency`) and RTL probe |
-| Bench lines, branches                    | 90%, 90%              | 100%, 99.5%                     | signoff coverage (run ci)        |
-| Mutants caught                           | 26 of 30, 14 of 20    | 26 of 30, 20 of 20              | signoff mutants (run ci)         |
-| Main clock at SS, OCV 5%, uncertainty    | 889 ps, WNS >= 0      | **-71.7 ps placed, -105.8 ps after the tree** | runs p8                |
-| Placed cells                             | about 50,000          | **84,938** at PHASE_BITS 8      | run p8                           |
-| Starting utilization, outline            | 53%, 1.6:1            | 53.1%, core 187.1 x 116.9 um, die 191.4 x 121.2 um | run trial8    |
-| Clock-gated flops                        | at least 90%          | 95.8% (4,586 of 4,787, RTL)     | RTL register count               |
-| SLVT share                               | at most 32%           | 19% of synthesized cells        | synthesis `trial8`               |
-| Idle standard-cell power                 | at most 15% of full load | 6.2% (3.08 of 49.50 mW, typical) | `make power-ratios`, first routed database |
-| Half-load standard-cell power            | at most 65% of full load | 56.0% (27.73 mW)             | `make power-ratios`, first routed database |
-| Hold at FF, IR drop, DRC, LVS            | as specified          | not measured yet                | needs a routed design            |
+| Target                                   | Limit                    | Measured                                   | Run                               |
+|------------------------------------------|--------------------------|--------------------------------------------|-----------------------------------|
+| Throughput                               | 32 symbols a cycle       | 32                                         | signoff bench, `workload`         |
+| Input-to-output latency                  | at most 44, same in every run | 44 in all twelve runs                 | signoff bench and goals           |
+| Frequency loop latency                   | at most 24 cycles        | 21 (22 in the budget table's count)        | `make check-loop-latency`         |
+| Bench lines, branches                    | 90%, 90%                 | 100%, 99.5%                                | signoff coverage                  |
+| Mutants caught                           | 85% of 30, 70% of 20     | 27 of 30, 20 of 20                         | signoff mutants, run `est`        |
+| Main clock setup at SS, OCV 5%           | 889 ps, slack >= 0       | **-64.8 ps** on 52 endpoints, extracted    | signoff, run `full1`              |
+| Placed timing before repair              | WNS no worse than -44 ps | **-57.3 ps**, TNS -3.49 ns                 | run `full2`, placement            |
+| Hold at SS and FF                        | slack >= 0               | +6 ps                                      | signoff, run `full1`              |
+| Static IR drop                           | 3% a rail                | **6.0% VDD, 6.9% VSS**                     | signoff, run `full1`              |
+| DRC, LVS                                 | clean                    | pass, pass                                 | signoff, run `full1`              |
+| Standard cells                           | about 50,000             | **90,663** after routing                   | run `full1`                       |
+| Starting utilization, outline            | 53%, 1.6:1               | 52.9%, core 182.3 x 113.9 um               | run `full2`, floorplan            |
+| Clock-gated flops                        | at least 90%             | 95.9% (4,708 of 4,909)                     | `make check-netlist`, run `full1` |
+| SLVT share                               | at most 32%              | 18.3% of standard cells                    | `make check-netlist`, run `full1` |
+| Idle standard-cell power                 | at most 15% of full load | 6.2% (3.08 of 49.50 mW, typical)           | `make power-ratios`, run `full1`  |
+| Half-load standard-cell power            | at most 65% of full load | 56.0% (27.73 mW)                           | `make power-ratios`, run `full1`  |
+| Full-load power                          | reported                 | 96.0 mW, register files 10 mW estimated    | signoff power, run `full1`        |
+| Scan chains                              | 17, synchronisers out    | 17 chains of 98 to 300 flops, flush and pattern pass | `make scan-sim`, run `full1` |
+| Control outputs after reset              | known                    | known in all 450 samples                   | `make reset-sim`, run `full1`     |
+
+Register file power and the IR drop rest on the register files' planning
+figures (2.0 and 1.0 mW) and typical-only view, so they are estimates.
 
 ## Running
 
@@ -55,14 +69,21 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 
 | Command              | What it does                                                           |
 |----------------------|------------------------------------------------------------------------|
-| `make test`          | The CI test: sign-off of lock, design, bench, coverage and mutants; the flow through global placement; the early sign-off check; the floorplan check |
+| `make test`          | The CI test: sign-off of lock, design, bench, coverage and mutants; the loop latency; the flow through global placement; the early sign-off check; the floorplan check |
 | `make cases`         | Regenerates the bench cases in `tests/cases/` from the reference model |
 | `make bench`         | `signoff` on lock, design and bench                                    |
 | `make place`         | Synthesis, floorplan and placement with timing                         |
-| `make cts`, `route`, `final` | Later stages of the flow                                       |
+| `make cts`, `route`, `final` | Later stages of the flow; `RESUME=1` starts a stage from the saved database of the one before |
+| `make check-netlist`, `check-layout`, `check-loop-latency` | The project's target checks on the final database and the RTL |
 | `make scan-sim`, `reset-sim`, `power-ratios` | The project's gate-level checks on the final database (scan shift, outputs after reset, idle and half-load power) |
 | `make views`         | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/views`            |
-| `make signoff`       | The whole sign-off run from a clean checkout                           |
+| `make signoff`       | The whole flow from a clean checkout, the `signoff` command and every check of the project |
+
+The `signoff` command is the project's sign-off, and only its `SIGNOFF PASS`
+signs the design off. The project's own scripts measure only what it does
+not: scan shift, outputs after reset, idle and half-load power, Vt mix,
+gated flops, the loop latency and the floorplan targets. The block is one
+flat level, so the command's own flat timing is the whole-block timing.
 
 `build/` holds every result and is not committed.
 
@@ -75,7 +96,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `model/`     | Reference model, its self-check and the case generator                    |
 | `tb/`        | Self-checking testbench, and the gate-level scan, reset and activity benches |
 | `tests/cases/` | Generated bench cases (written by `model/gen_cases.py`)                 |
-| `tests/faults/` | Deliberate damage that each gate-level check must catch                |
+| `tests/faults/` | Deliberate damage that each of the project's own checks must catch    |
 | `flow/`      | ORFS configuration, constraints and the project's Tcl hooks               |
 | `signoff/`   | Sign-off configuration, locked limits and the pending list                |
 | `scripts/`   | The project's own target checks                                           |
