@@ -8,7 +8,10 @@ Outwash-CPR: design review
 The plan was reviewed against the requirements before design work. Each
 reader worked concrete cases through the plan and reported only faults
 that a case shows. The plan was then fixed, and the specification carries
-each fix. A second reading of the plan added the cases of section 5.
+each fix. A second reading of the plan added the cases of section 5. The
+later changes to the derotator and estimator pipelines, which copy the
+estimate RAM word, the frequency word and the low NCO phase bits into each
+lane group, were read in the same way and gave the cases of section 6.
 
 2. Ordinary operation
 =====================
@@ -100,3 +103,32 @@ R4    Words sent just after the reset release are dropped, by a     serious   ``
       count that can differ between instances                                 ``rst_n`` rises; the fourth is accepted (interface,
                                                                               section 5.2)
 ====  ===========================================================  ========  ===================================================  =====================================
+
+6. Lane-group copies
+====================
+
+The following table lists the cases of the reading of the derotator and
+estimator pipeline changes. A random differential simulation of the
+changed RTL against the RTL before the changes, with main and ring resets
+in traffic, valid gaps, window and gain changes, loop holds and the
+frequency word at both rails, found no difference at the ports.
+
+====  ============================================================  ========  ==================================================  ======================================
+No.   Failing case                                                  Severity  Fix                                                 Covered by
+====  ============================================================  ========  ==================================================  ======================================
+R5    A ``shift`` spell left without a main reset, with f nonzero   minor     Interface, section 5, asks for ``rst_n`` low for    Not covered; the scan shift
+      and ``eq_valid`` low. The lane-group phase copies advance on            its minimum length after ``test_mode`` and          simulation would need that reset and
+      every clock that the gates pass, while the NCO register                 ``scan_en`` return to 0 and before traffic. A real  a short run of traffic after the shift
+      holds on its mux. At f = -6579, ten such edges leave the                shift leaves the symbol RAM address counters and
+      copies 8128 LSBs (2.8 degrees) from the NCO, and every later            the cycle-bit copy out of step as well, so the RTL
+      output turns by that angle until the next reset                         stays as it is
+R6    Sections 10.3 and 10.5 give each lane-group stage a gate      minor     The specification names both gates and their        Specification text; no run
+      enabled from the group's own valid copies. The block-phase              enables, and notes that the shared gate's subtree
+      word copies of all four groups share one gate enabled by                spans the four lane groups of the east band
+      the central ``valid_pipe[38]``, and the frequency copies of
+      the ramps are gated straight from the ``eq_valid`` pin
+R7    Section 11 places the ramps in the centre band and has the    minor     Section 11 says that the frequency word leaves the  Specification text; no run
+      ramp leave the centre from a central register. The ramps                centre from the frequency register, and the phase
+      and the phase and frequency copies now sit in the lane                  and frequency copies and the ramps sit with their
+      groups, and only the frequency register drives them                     lane groups
+====  ============================================================  ========  ==================================================  ======================================

@@ -190,6 +190,11 @@ After ``ring_rst_n`` rises, ``ring_shift``, ``ring_capture`` and
 ``ring_update`` must be 0 at the first three ``ring_clk`` edges, and are
 acted on from the fourth.
 
+A scan test leaves the main domain's state undefined (the symbol RAM
+address counters and the lane groups' copies of the NCO phase shift with
+the chains). After ``test_mode`` and ``scan_en`` return to 0, ``rst_n``
+must be held low for its minimum length before traffic resumes.
+
 6. Shared resources
 ===================
 

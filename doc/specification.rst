@@ -613,7 +613,9 @@ Clock gates are the kit's integrated clock gate with test enable, behind
 enabled by the valid bit of that stage, and the block-rate stages of the
 estimator have gates enabled once a block. Each lane group takes its
 enables from its own copies of the valid pipeline, which synthesis keeps
-apart. The sum RAM write control, the cycle and block counters, the
+apart, with two exceptions: the lane groups' copies of the estimate word
+share one gate on the central ``valid_pipe[38]``, and each group's
+frequency copy is gated by ``eq_valid`` itself. The sum RAM write control, the cycle and block counters, the
 synchronisers and the ring are not gated. With ``eq_valid`` low and the
 loop held, only the counters, the cumulative sum registers and the
 crossings run.
@@ -660,13 +662,14 @@ Band                         Width  Contents
 West                         20%    Input flops, sector decoders, ramp subtraction, vectors, first tree
                                     levels
 Centre                       30%    Symbol RAMs in two staggered columns beside their lane groups;
-                                    tree, window, CORDIC, unwrap, PI, NCO and ramps at mid height,
-                                    with the sum and estimate RAMs; ring and crossings at the north
+                                    tree, window, CORDIC, unwrap, PI and NCO at mid height, with
+                                    the sum and estimate RAMs; ring and crossings at the north
 East                         50%    Derotator slices and output flops
 ===========================  =====  =================================================================
 
-The ramp leaves the centre westward from a central register into a
-lane-group register. The estimate RAM word leaves it eastward from the
+Each lane group keeps its own copies of the NCO phase bits and the
+frequency word and forms its ramps where its sector decoders are, so only
+the frequency register drives nets westward from the centre. The estimate RAM word leaves it eastward from the
 macro straight into a register in each lane group (section 8.4). Macros
 keep N or FN orientation, since their pins are on M4 along one edge.
 Signals use M1 to M7, and M8 and M9 carry power only. The supply pins are
