@@ -27,6 +27,9 @@ full1     8             placement   86525  -75        -7.0      .         .     
 full1     8             clock tree  87598  -74        -1.4      met       .         .            183.6 x 114.8
 full1     8             global rt.  90663  -101       -3.0      met       0         .            183.6 x 114.8
 full1     8             final       90663  -65        -1.1      +6 ps     0         0            183.6 x 114.8
+full2     8             placement   82793  -57        -3.5      .         .         .            182.3 x 113.9
+full2     8             clock tree  .      -38        -0.3      met       .         .            182.3 x 113.9
+full2     8             global rt.  85682  -74        -2.1      met       0         .            182.3 x 113.9
 ========  ============  ==========  =====  =========  ========  ========  ========  ===========  ==========
 
 Cells at synthesis are Yosys's count after ABC with the flow's speed
