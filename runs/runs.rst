@@ -30,6 +30,7 @@ full1     8             final       90663  -65        -1.1      +6 ps     0     
 full2     8             placement   82793  -57        -3.5      .         .         .            182.3 x 113.9
 full2     8             clock tree  .      -38        -0.3      met       .         .            182.3 x 113.9
 full2     8             global rt.  85682  -74        -2.1      met       0         .            182.3 x 113.9
+full2     8             final       85682  -52        -0.6      met       0         0            182.3 x 113.9
 ========  ============  ==========  =====  =========  ========  ========  ========  ===========  ==========
 
 Cells at synthesis are Yosys's count after ABC with the flow's speed
@@ -285,3 +286,61 @@ its strap over the area of its pad. Full-load power was 96.0 mW with the
 register files at their planned 2.0 and 1.0 mW. The routed picture is
 ``runs/outwash_cpr_routed.png``. Run full2 takes these fixes and the RTL of
 sections 2.5 and 2.6 through the flow again.
+
+2.8 Frozen RTL through the flow (full2)
+---------------------------------------
+
+Run full2 took the frozen RTL (commit a681bfc) with the flow and grid
+fixes of section 2.7 from an empty build folder through the whole flow at
+eight threads, then ``signoff run`` with every check at commit c229570 and
+``make project-checks`` beside it. Synthesis gave 84,202 cells, and the
+outline sized from it is a core of 182.304 by 113.940 um. Placement took
+11 minutes, the tree and its repair 12, global routing and repair 19,
+detailed routing 45 in up to 24.8 GB (21,086 violations in the first pass,
+0 at the end) and the final stage 4, 97 minutes of flow in all.
+
+The following table compares the two full runs, with sign-off's figures
+where it gives them.
+
+=====================================  ================  ================
+Figure                                 full1             full2
+=====================================  ================  ================
+Placed WNS, TNS before repair          -74.8, -7.01 ns   -57.3, -3.49 ns
+WNS, TNS after the tree and repair     -74.3, -1.44 ns   -37.6, -0.28 ns
+Setup at SS, extracted                 -64.8 ps, 52      -51.7 ps, 44
+Hold, worst of SS and FF               +6 ps             met
+Static drop VDD, VSS                   6.0%, 6.9%        2.16%, 2.38%
+Clock slew at TT                       73.4 ps on 3      met
+Port skew at SS                        met               45.0 ps on 5
+Standard cells after routing           90,663            85,682
+SLVT share, gated flops                18.3%, 95.9%      13.9%, 95.6%
+Idle, half load of full power          6.2%, 56.0%       6.5%, 56.7%
+=====================================  ================  ================
+
+Sign-off passed DRC, LVS, equivalence, the netlist against the RTL,
+gate-level simulation, crossings, hold, electrical rules, static drop and
+power, and failed two items that are on the pending list::
+
+  OPEN  slack        35 of 36 items passed
+          fail setup/func/SS: -0.051748 ns (at least 0), u_cordic.g_stage[0].g_vector.x[5]/QN
+          to u_cordic.g_stage[1].g_vector.x[19]/D; 44 of 11414 endpoints miss, by 0.5901 ns in all
+  OPEN  clocks       15 of 16 items passed
+          fail port_skew/func/SS/clk: 0.045042 ns (at most 0.04445), in_data[145]/CLK at 0.2431,
+          mean 0.2881; 5 of 646 port registers over
+
+Two further items failed only because their pending rows (port buffers and
+drop) no longer had anything to cover, and those rows are gone. The
+project's own checks passed on the final database: 17 chains of 98 to 334
+flops flushed and patterned with 0 mismatches, no unknown control output
+after reset, SLVT 13.9%, gated flops 95.6%, the layout targets with 0
+misses and the loop at 21 edges. Standard-cell power was 48.1 mW at full
+load in the project's window, 56.7% of it at half load and 6.5% at idle,
+with 10 mW of register file power as an estimate.
+
+The worst paths are still the first CORDIC stage. Synthesis maps the flat
+design in one ABC run whose area recovery lets each path grow toward the
+longest, so the shorter stages of sections 2.5 and 2.6 gained less than
+their depth. The port skew comes from five input flops of lane group 2
+that the tree clocks 45 ps ahead of the mean. Neither was taken further in
+this run: an ECO on the routed database (a clock delay cell for the five
+flops, and sizing on the CORDIC paths) is the next step.

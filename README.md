@@ -21,20 +21,22 @@ M8 and M9 power straps over all of it.
 
 The design is **not signed off**. The RTL is frozen at commit `a681bfc`
 (specification, section 13), with a die of 186.624 x 118.260 um. Run
-`full1` took the RTL before the last timing rework through routing, GDS
-and the whole sign-off run: 24 checks passed, DRC, LVS, equivalence,
-gate-level simulation, crossings and hold among them, and four failed
-(setup, static IR drop, clock slew on three pins and unbuffered scan
-outputs). The flow and grid now carry a fix for each of the last three,
-and run `full2` takes the frozen RTL through the same flow. Every open item
-is listed in `signoff/pending`. Placed timing misses the goal of -44 ps by
-13 ps, and the block is about 1.7 times the planned 50,000 cells even at
-the smallest phase width the specification allows.
+`full2` took the frozen RTL from an empty build folder through routing,
+GDS and the whole sign-off run. Sign-off passed DRC, LVS, equivalence,
+gate-level simulation, crossings, hold, electrical rules and static IR
+drop, and two items stay open: setup misses by 51.7 ps on 44 endpoints in
+the first CORDIC stage, and port skew is 0.6 ps over its limit on five
+input flops. Both are listed in `signoff/pending` with their causes, as
+are placed timing (13 ps short of its goal) and the cell count, about 1.7
+times the planned 50,000 even at the smallest phase width the
+specification allows. The project's own checks all pass on the final
+database.
 
 ## Targets and results
 
 The following table compares each target of the specification with the
-latest measured figure and the run that gave it.
+latest measured figure and the run that gave it (`runs/runs.rst`; run
+`full2` is section 2.8).
 
 | Target                                   | Limit                    | Measured                                   | Run                               |
 |------------------------------------------|--------------------------|--------------------------------------------|-----------------------------------|
@@ -43,23 +45,24 @@ latest measured figure and the run that gave it.
 | Frequency loop latency                   | at most 24 cycles        | 21 (22 in the budget table's count)        | `make check-loop-latency`         |
 | Bench lines, branches                    | 90%, 90%                 | 100%, 99.5%                                | signoff coverage                  |
 | Mutants caught                           | 85% of 30, 70% of 20     | 27 of 30, 20 of 20                         | signoff mutants, run `est`        |
-| Main clock setup at SS, OCV 5%           | 889 ps, slack >= 0       | **-64.8 ps** on 52 endpoints, extracted    | signoff, run `full1`              |
+| Main clock setup at SS, OCV 5%           | 889 ps, slack >= 0       | **-51.7 ps** on 44 endpoints, extracted    | signoff, run `full2`              |
 | Placed timing before repair              | WNS no worse than -44 ps | **-57.3 ps**, TNS -3.49 ns                 | run `full2`, placement            |
-| Hold at SS and FF                        | slack >= 0               | +6 ps                                      | signoff, run `full1`              |
-| Static IR drop                           | 3% a rail                | **6.0% VDD, 6.9% VSS**                     | signoff, run `full1`              |
-| DRC, LVS                                 | clean                    | pass, pass                                 | signoff, run `full1`              |
-| Standard cells                           | about 50,000             | **90,663** after routing                   | run `full1`                       |
+| Hold at SS and FF                        | slack >= 0               | met                                        | signoff, run `full2`              |
+| Port register skew                       | 5% of the period         | **45.0 ps** on 5 of 646 (limit 44.45)      | signoff, run `full2`              |
+| Static IR drop                           | 3% a rail                | 2.16% VDD, 2.38% VSS                       | signoff, run `full2`              |
+| DRC, LVS                                 | clean                    | pass, pass                                 | signoff, run `full2`              |
+| Standard cells                           | about 50,000             | **85,682** after routing                   | run `full2`                       |
 | Starting utilization, outline            | 53%, 1.6:1               | 52.9%, core 182.3 x 113.9 um               | run `full2`, floorplan            |
-| Clock-gated flops                        | at least 90%             | 95.9% (4,708 of 4,909)                     | `make check-netlist`, run `full1` |
-| SLVT share                               | at most 32%              | 18.3% of standard cells                    | `make check-netlist`, run `full1` |
-| Idle standard-cell power                 | at most 15% of full load | 6.2% (3.08 of 49.50 mW, typical)           | `make power-ratios`, run `full1`  |
-| Half-load standard-cell power            | at most 65% of full load | 56.0% (27.73 mW)                           | `make power-ratios`, run `full1`  |
-| Full-load power                          | reported                 | 96.0 mW, register files 10 mW estimated    | signoff power, run `full1`        |
-| Scan chains                              | 17, synchronisers out    | 17 chains of 98 to 300 flops, flush and pattern pass | `make scan-sim`, run `full1` |
-| Control outputs after reset              | known                    | known in all 450 samples                   | `make reset-sim`, run `full1`     |
+| Clock-gated flops                        | at least 90%             | 95.6%                                      | `make check-netlist`, run `full2` |
+| SLVT share                               | at most 32%              | 13.9% of standard cells                    | `make check-netlist`, run `full2` |
+| Idle standard-cell power                 | at most 15% of full load | 6.5% (3.13 of 48.08 mW, typical)           | `make power-ratios`, run `full2`  |
+| Half-load standard-cell power            | at most 65% of full load | 56.7% (27.25 mW)                           | `make power-ratios`, run `full2`  |
+| Scan chains                              | 17, synchronisers out    | 17 chains of 98 to 334 flops, flush and pattern pass | `make scan-sim`, run `full2` |
+| Control outputs after reset              | known                    | known in all 450 samples                   | `make reset-sim`, run `full2`     |
 
-Register file power and the IR drop rest on the register files' planning
-figures (2.0 and 1.0 mW) and typical-only view, so they are estimates.
+Register file power (10 mW at full load) and the IR drop rest on the
+register files' planning figures (2.0 and 1.0 mW) and typical-only view,
+so they are estimates.
 
 ## Running
 
