@@ -308,7 +308,7 @@ Figure                                 full1             full2
 Placed WNS, TNS before repair          -74.8, -7.01 ns   -57.3, -3.49 ns
 WNS, TNS after the tree and repair     -74.3, -1.44 ns   -37.6, -0.28 ns
 Setup at SS, extracted                 -64.8 ps, 52      -51.7 ps, 44
-Hold, worst of SS and FF               +6 ps             met
+Hold, worst of SS and FF               +6.0 ps           +5.3 ps
 Static drop VDD, VSS                   6.0%, 6.9%        2.16%, 2.38%
 Clock slew at TT                       73.4 ps on 3      met
 Port skew at SS                        met               45.0 ps on 5
@@ -329,7 +329,16 @@ power, and failed two items that are on the pending list::
           mean 0.2881; 5 of 646 port registers over
 
 Two further items failed only because their pending rows (port buffers and
-drop) no longer had anything to cover, and those rows are gone. The
+drop) no longer had anything to cover, and those rows are gone. The eight
+faults of the project's own checks were each caught, and the run ended::
+
+  PASS  faults       8 of 8 items passed, 1780 s
+  SIGNOFF FAIL outwash_cpr (not signed off): 25 passed; failed: ir, electrical;
+  open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, record
+
+Hold had 5.3 ps to spare at the worst endpoint, and full-load power was
+94.7 mW with the register files at their planned figures.
+``runs/signoff.csv`` holds the run's figures. The
 project's own checks passed on the final database: 17 chains of 98 to 334
 flops flushed and patterned with 0 mismatches, no unknown control output
 after reset, SLVT 13.9%, gated flops 95.6%, the layout targets with 0

@@ -47,7 +47,7 @@ latest measured figure and the run that gave it (`runs/runs.rst`; run
 | Mutants caught                           | 85% of 30, 70% of 20     | 27 of 30, 20 of 20                         | signoff mutants, run `est`        |
 | Main clock setup at SS, OCV 5%           | 889 ps, slack >= 0       | **-51.7 ps** on 44 endpoints, extracted    | signoff, run `full2`              |
 | Placed timing before repair              | WNS no worse than -44 ps | **-57.3 ps**, TNS -3.49 ns                 | run `full2`, placement            |
-| Hold at SS and FF                        | slack >= 0               | met                                        | signoff, run `full2`              |
+| Hold at SS and FF                        | slack >= 0               | +5.3 ps                                    | signoff, run `full2`              |
 | Port register skew                       | 5% of the period         | **45.0 ps** on 5 of 646 (limit 44.45)      | signoff, run `full2`              |
 | Static IR drop                           | 3% a rail                | 2.16% VDD, 2.38% VSS                       | signoff, run `full2`              |
 | DRC, LVS                                 | clean                    | pass, pass                                 | signoff, run `full2`              |
