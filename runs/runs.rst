@@ -336,7 +336,9 @@ faults of the project's own checks were each caught, and the run ended::
   SIGNOFF FAIL outwash_cpr (not signed off): 25 passed; failed: ir, electrical;
   open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, record
 
-Hold had 5.3 ps to spare at the worst endpoint, and full-load power was
+With the two rows removed, a second run of those four checks (``--only
+electrical,ir,slack,clocks``) passed electrical and ir and left slack and
+clocks open on their rows. Hold had 5.3 ps to spare at the worst endpoint, and full-load power was
 94.7 mW with the register files at their planned figures.
 ``runs/signoff.csv`` holds the run's figures. The
 project's own checks passed on the final database: 17 chains of 98 to 334
