@@ -251,7 +251,19 @@ and 1 otherwise and s is the sign of y0 (1 for zero). The one exception is
 y0 = 0 after a rotation, where y = x0. In every stage the direction of the
 second iteration is the sign of the first one's y, the last bit of the
 stage to settle, so both outcomes of the second iteration are formed and
-that sign selects one. Both forms give the iterations above bit for bit.
+that sign selects one.
+
+In stages 0 to 4 each outcome is formed from the stage's inputs in one
+carry-propagate add. The shifted result of the first iteration is split
+with the identity floor((p + q + c) / 2^k) = floor(p / 2^k) + floor(q / 2^k)
++ e, where e is the carry out of the k bits that the shift drops. Each
+outcome is then a sum of four words and at most four units, reduced by rows
+of full adders. The identity holds for every value that does not overflow
+21 bits. The window sums are at most 170,688 in magnitude, so x and y stay
+below 2^19 at every stage input (the CORDIC gain is 1.65), and the first
+iteration's results below 2^19 + 2^17. The fused stages therefore give the
+iterations above bit for bit.
+
 The two sign bits of the window register each have a copy for the x
 operands of the first stage, and the sign of each stage's y has copies for
 the x and z selects of the next, so that these selects hang on flops of
@@ -722,8 +734,18 @@ the largest output. The outline is sized from this synthesis (section 11).
 13. RTL freeze
 ==============
 
-The RTL is frozen at commit a681bfc. After the freeze an RTL change needs a
+The RTL was frozen at commit a681bfc. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, written in its commit
 message. The frozen outline is the one sized from the synthesis of that
 RTL: a core of 182.304 by 113.940 um and a die of 186.624 by 118.260 um
-(run full2).
+(run full2). The flow keeps it through later changes (``CORE_OUTLINE``).
+
+The following table lists the changes made after the freeze.
+
+==========  ====================================  ==============================
+Unit        Change                                Reason
+==========  ====================================  ==============================
+cpr_cordic  Stages 0 to 4 form each outcome of    Placed setup of -55.9 ps on
+            the second iteration in one           CORDIC stages 1 and 4 before
+            carry-propagate add (section 5.3)     repair, run full2
+==========  ====================================  ==============================

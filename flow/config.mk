@@ -62,6 +62,10 @@ export CORE_TARGET_UTILIZATION = 0.53
 export CORE_TARGET_ASPECT      = 1.6
 export CORE_TARGET_MARGIN      = 2.16
 
+# The outline frozen with the RTL (specification, section 13), width and
+# height of the core in um; the die adds the margin on each side.
+export CORE_OUTLINE           ?= 182.304 113.940
+
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/size_core.tcl
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/place_pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl

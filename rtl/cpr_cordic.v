@@ -79,6 +79,40 @@ function [13:0] rotate_z;
     end
 endfunction
 
+// One row of full adders, which turns three addends into a sum and a carry
+// word of the same total. The carry word moves up a bit, and the bit freed
+// at its bottom takes one more single-bit addend.
+function [41:0] compress;
+    input [20:0] first;
+    input [20:0] second;
+    input [20:0] third;
+    input        bit_in;
+    reg   [20:0] majority;
+    begin
+        majority      = (first & second) | (first & third) | (second & third);
+        compress      = {majority[19:0], bit_in, first ^ second ^ third};
+    end
+endfunction
+
+// Four words and a count of up to four units, added with one carry-propagate
+// adder behind three rows of full adders
+function [20:0] add_four;
+    input [20:0] first;
+    input [20:0] second;
+    input [20:0] third;
+    input [20:0] fourth;
+    input [2:0]  units;
+    reg   [41:0] row_one;
+    reg   [41:0] row_two;
+    reg   [41:0] row_three;
+    begin
+        row_one   = compress(first, second, third, units > 3'd0);
+        row_two   = compress(row_one[20:0], row_one[41:21], fourth, units > 3'd1);
+        row_three = compress(row_two[20:0], row_two[41:21], {20'd0, units > 3'd3}, units > 3'd2);
+        add_four  = row_three[20:0] + row_three[41:21];
+    end
+endfunction
+
 wire odd_clk;
 wire even_clk;
 
@@ -99,7 +133,6 @@ cpr_clock_gate u_even_gate (
 );
 
 // Results of the first iteration of each stage
-wire [21*5-1:0] first_x;
 wire [21*6-1:0] first_y;
 wire [14*6-1:0] first_z;
 
@@ -149,8 +182,37 @@ wire [20:0] y_term_x = y_sign ? wide_x : ~wide_x;
 wire [1:0]  y_carry  = {1'b0, rotate} + {1'b0, ~y_sign};
 wire [20:0] y_sum    = y_term_y + y_term_x + {19'd0, y_carry};
 
-assign first_x[20:0] = x_term_x + x_term_y + {19'd0, x_carry};
 assign first_y[20:0] = (rotate & y_zero) ? wide_x : y_sum;
+
+// Iteration 1 follows in the same adds. Its operand (x1 >>> 1 or y1 >>> 1)
+// is taken as the shifted terms of iteration 0 plus the carry out of their
+// low bits, so each outcome is four words and at most four units. The units
+// go in as single bits at the free bottom of each carry word.
+wire [2:0] x_low  = {2'd0, x_term_x[0]} + {2'd0, x_term_y[0]} + {1'b0, x_carry};
+wire [2:0] y_low  = {2'd0, y_term_y[0]} + {2'd0, y_term_x[0]} + {1'b0, y_carry};
+wire [1:0] x_half = x_low[2:1];
+wire [1:0] y_half = y_low[2:1];
+
+wire [2:0] x_up_units   = {1'b0, x_carry} + {1'b0, y_half};
+wire [2:0] x_down_units = 3'd2 + {1'b0, x_carry} - {1'b0, y_half};
+wire [2:0] y_down_units = {1'b0, y_carry} + {1'b0, x_half};
+wire [2:0] y_up_units   = 3'd2 + {1'b0, y_carry} - {1'b0, x_half};
+
+wire [20:0] x_term_x_half = $signed(x_term_x) >>> 1;
+wire [20:0] x_term_y_half = $signed(x_term_y) >>> 1;
+wire [20:0] y_term_y_half = $signed(y_term_y) >>> 1;
+wire [20:0] y_term_x_half = $signed(y_term_x) >>> 1;
+
+wire [20:0] pre_x_up   = add_four(x_term_x, x_term_y, y_term_y_half, y_term_x_half, x_up_units);
+wire [20:0] pre_x_down = add_four(x_term_x, x_term_y, ~y_term_y_half, ~y_term_x_half, x_down_units);
+wire [20:0] pre_y_down = add_four(y_term_y, y_term_x, x_term_x_half, x_term_y_half, y_down_units);
+wire [20:0] pre_y_up   = add_four(y_term_y, y_term_x, ~x_term_x_half, ~x_term_y_half, y_up_units);
+
+// For y0 = 0 after a rotation, iteration 0 leaves (-x0, x0) and iteration 1
+// turns down, giving these two words.
+wire [20:0] wide_x_half = $signed(wide_x) >>> 1;
+wire [20:0] axis_x      = ~wide_x + ~wide_x_half + 21'd2;
+wire [20:0] axis_y      = wide_x + ~wide_x_half + {20'd0, ~wide_x[0]};
 assign first_z[13:0] = rotate_z(rotate ? 14'd8192 : 14'd0, first_up, 0);
 
 // =============================================================================
@@ -168,9 +230,6 @@ generate
         assign first_y[21 * stage +: 21] = rotate_y(x, y, y[20], 2 * stage);
         assign first_z[14 * stage +: 14] = rotate_z(z, ~z_direction[stage - 1], 2 * stage);
 
-        if (stage < 5) begin : g_x
-            assign first_x[21 * stage +: 21] = rotate_x(x, y, x_direction[stage - 1], 2 * stage);
-        end
     end
 endgenerate
 
@@ -193,9 +252,23 @@ generate
         wire [13:0] z_first = first_z[14 * stage +: 14];
         wire [20:0] down    = {21{y_first[20]}};
 
-        wire [13:0] z_up   = z_first + step_angle(SHIFT);
-        wire [13:0] z_down = z_first - step_angle(SHIFT);
+        wire [13:0] z_up;
+        wire [13:0] z_down;
         wire [13:0] z_next = (z_down & down[13:0]) | (z_up & ~down[13:0]);
+
+        if (stage == 0 || stage == 5) begin : g_z_split
+            assign z_up   = z_first + step_angle(SHIFT);
+            assign z_down = z_first - step_angle(SHIFT);
+        end else begin : g_z_fused
+            wire        z_turn      = z_direction[stage - 1];
+            wire [13:0] first_step  = step_angle(2 * stage);
+            wire [13:0] second_step = step_angle(SHIFT);
+            wire [13:0] up_step     = z_turn ? second_step - first_step : first_step + second_step;
+            wire [13:0] down_step   = z_turn ? 14'd0 - first_step - second_step : first_step - second_step;
+
+            assign z_up   = stage_z[14 * (stage - 1) +: 14] + up_step;
+            assign z_down = stage_z[14 * (stage - 1) +: 14] + down_step;
+        end
 
         wire stage_clk;
 
@@ -209,14 +282,58 @@ generate
         reg [FLAG_BITS-1:0] flags;
 
         if (stage < 5) begin : g_vector
-            wire [20:0] x_first = first_x[21 * stage +: 21];
-            wire [20:0] x_shift = $signed(x_first) >>> SHIFT;
-            wire [20:0] y_shift = $signed(y_first) >>> SHIFT;
+            wire [20:0] x_up;
+            wire [20:0] x_down;
+            wire [20:0] y_up;
+            wire [20:0] y_down;
 
-            wire [20:0] x_up   = x_first + y_shift;
-            wire [20:0] x_down = x_first - y_shift;
-            wire [20:0] y_up   = y_first - x_shift;
-            wire [20:0] y_down = y_first + x_shift;
+            if (stage == 0) begin : g_first_stage
+                wire axis = rotate & y_zero;
+
+                assign x_up   = pre_x_up;
+                assign x_down = axis ? axis_x : pre_x_down;
+                assign y_up   = pre_y_up;
+                assign y_down = axis ? axis_y : pre_y_down;
+            end else begin : g_fused
+                localparam FIRST = 2 * stage;
+
+                wire [20:0] x_previous = stage_x[21 * (stage - 1) +: 21];
+                wire [20:0] y_previous = stage_y[21 * (stage - 1) +: 21];
+                wire        turn       = x_direction[stage - 1];
+
+                // First rotation: x1 = x + x_term + turn, y1 = y + y_term + ~turn
+                wire [20:0] x_term = turn ? ~($signed(y_previous) >>> FIRST) : $signed(y_previous) >>> FIRST;
+                wire [20:0] y_term = turn ? $signed(x_previous) >>> FIRST : ~($signed(x_previous) >>> FIRST);
+
+                // Carries out of the bits that the second shift drops
+                wire [SHIFT:0] x_low = {1'b0, x_previous[SHIFT-1:0]} + {1'b0, x_term[SHIFT-1:0]} + {{SHIFT{1'b0}}, turn};
+                wire [SHIFT:0] y_low = {1'b0, y_previous[SHIFT-1:0]} + {1'b0, y_term[SHIFT-1:0]} + {{SHIFT{1'b0}}, ~turn};
+                wire           x_carry = x_low[SHIFT];
+                wire           y_carry = y_low[SHIFT];
+
+                // x1 >>> SHIFT and y1 >>> SHIFT, each as two words and a carry
+                wire [20:0] x_second = $signed(x_previous) >>> SHIFT;
+                wire [20:0] y_second = $signed(y_previous) >>> SHIFT;
+                wire [20:0] x_cross  = turn ? ~($signed(y_previous) >>> (FIRST + SHIFT)) : $signed(y_previous) >>> (FIRST + SHIFT);
+                wire [20:0] y_cross  = turn ? $signed(x_previous) >>> (FIRST + SHIFT) : ~($signed(x_previous) >>> (FIRST + SHIFT));
+
+                // Both outcomes of the second rotation as four words and
+                // three single bits, reduced by two rows of full adders
+                wire [41:0] x_up_row   = compress(x_previous, x_term, y_second, turn);
+                wire [41:0] x_up_sum   = compress(x_up_row[20:0], x_up_row[41:21], y_cross, y_carry);
+                wire [41:0] x_down_row = compress(x_previous, x_term, ~y_second, turn);
+                wire [41:0] x_down_sum = compress(x_down_row[20:0], x_down_row[41:21], ~y_cross, ~y_carry);
+                wire [41:0] y_down_row = compress(y_previous, y_term, x_second, ~turn);
+                wire [41:0] y_down_sum = compress(y_down_row[20:0], y_down_row[41:21], x_cross, x_carry);
+                wire [41:0] y_up_row   = compress(y_previous, y_term, ~x_second, ~turn);
+                wire [41:0] y_up_sum   = compress(y_up_row[20:0], y_up_row[41:21], ~x_cross, ~x_carry);
+
+                assign x_up   = x_up_sum[20:0] + x_up_sum[41:21];
+                assign x_down = x_down_sum[20:0] + x_down_sum[41:21] + 21'd1;
+                assign y_down = y_down_sum[20:0] + y_down_sum[41:21];
+                assign y_up   = y_up_sum[20:0] + y_up_sum[41:21] + 21'd1;
+            end
+
             wire [20:0] x_next = (x_down & down) | (x_up & ~down);
             wire [20:0] y_next = (y_down & down) | (y_up & ~down);
 

@@ -41,9 +41,21 @@ set utilization $::env(CORE_TARGET_UTILIZATION)
 set aspect      $::env(CORE_TARGET_ASPECT)
 set margin      $::env(CORE_TARGET_MARGIN)
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {round($core_height * $aspect / $site_width) * $site_width}]
+# The outline is frozen with the RTL (specification, section 13): with
+# CORE_OUTLINE set to a width and height, the core takes that size and the
+# target utilization is only reported against it.
+if {[info exists ::env(CORE_OUTLINE)] && $::env(CORE_OUTLINE) ne ""} {
+  lassign $::env(CORE_OUTLINE) core_width core_height
+  if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 ||
+      abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+    error "size_core: CORE_OUTLINE $::env(CORE_OUTLINE) is off the row or site grid"
+  }
+  puts "size_core: frozen outline $core_width x $core_height um"
+} else {
+  set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+  set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+  set core_width  [expr {round($core_height * $aspect / $site_width) * $site_width}]
+}
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
