@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 CHECK = FLOW_SDC=$(CURDIR)/flow/constraints/outwash_cpr.sdc RESULTS_DIR=$(RESULTS) \
   FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit
 
-.PHONY: cases bench synth floorplan place cts route final views signoff \
+.PHONY: cases bench synth floorplan place cts route final eco views signoff \
         ci-place early check-floorplan check-layout check-netlist check-loop-latency \
         project-checks clean-flow test picture scan-sim reset-sim power-ratios
 
@@ -81,6 +81,23 @@ route: $(if $(RESUME),,cts)
 
 final: $(if $(RESUME),,route)
 	$(ORFS) $(if $(RESUME),do-finish do-gds,finish)
+	STAGE=final $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_final.log
+	flow/scripts/check_log.sh $(LOGS)/check_final.log
+
+# The ECO starts from a copy of the routed database and its parasitics that
+# it keeps beside the results, so that it can run again from the same point.
+# Remove the copies after a new route. The stock finish step rebuilds
+# 6_1_fill.odb from 5_route.odb, so the ECO writes both.
+ECO_INPUT := 6_1_fill_pre_eco
+
+eco:
+	test -f $(RESULTS)/$(ECO_INPUT).odb || { \
+	  cp $(RESULTS)/6_1_fill.odb $(RESULTS)/$(ECO_INPUT).odb && \
+	  cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/$(ECO_INPUT).sdc && \
+	  cp $(RESULTS)/6_final.spef $(RESULTS)/$(ECO_INPUT).spef; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_INPUT=$(ECO_INPUT)
+	RESULTS_DIR=$(RESULTS) openroad -no_init -exit flow/scripts/connect_fill.tcl > $(LOGS)/connect_fill_eco.log 2>&1
+	$(ORFS) do-finish do-gds
 	STAGE=final $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_final.log
 	flow/scripts/check_log.sh $(LOGS)/check_final.log
 
