@@ -86,15 +86,19 @@ final: $(if $(RESUME),,route)
 
 # The ECO starts from a copy of the routed database and its parasitics that
 # it keeps beside the results, so that it can run again from the same point.
-# Remove the copies after a new route. The stock finish step rebuilds
-# 6_1_fill.odb from 5_route.odb, so the ECO writes both.
+# The copies are taken again whenever the detailed route's database differs
+# from the one they came from. The stock finish step rebuilds 6_1_fill.odb
+# from 5_route.odb, so the ECO writes both.
 ECO_INPUT := 6_1_fill_pre_eco
 
 eco:
-	test -f $(RESULTS)/$(ECO_INPUT).odb || { \
-	  cp $(RESULTS)/6_1_fill.odb $(RESULTS)/$(ECO_INPUT).odb && \
-	  cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/$(ECO_INPUT).sdc && \
-	  cp $(RESULTS)/6_final.spef $(RESULTS)/$(ECO_INPUT).spef; }
+	cd $(RESULTS) && md5sum 5_2_route.odb > $(ECO_INPUT).check && \
+	if cmp -s $(ECO_INPUT).check $(ECO_INPUT).source; then \
+	  rm $(ECO_INPUT).check; \
+	else \
+	  cp 6_1_fill.odb $(ECO_INPUT).odb && cp 6_1_fill.sdc $(ECO_INPUT).sdc && \
+	  cp 6_final.spef $(ECO_INPUT).spef && mv $(ECO_INPUT).check $(ECO_INPUT).source; \
+	fi
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_INPUT=$(ECO_INPUT)
 	RESULTS_DIR=$(RESULTS) openroad -no_init -exit flow/scripts/connect_fill.tcl > $(LOGS)/connect_fill_eco.log 2>&1
 	$(ORFS) do-finish do-gds
@@ -114,7 +118,8 @@ ci-place: floorplan
 # Views
 #==============================================================================
 
-views: final
+# Views are written from the final database as it stands (after make eco).
+views:
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/outwash_cpr.gds
 	cp $(RESULTS)/6_final.v   $(VIEWS)/outwash_cpr.v
@@ -130,7 +135,9 @@ views: final
 
 # The project's own checks run even when signoff fails, and either failure
 # fails the target.
-signoff: final
+# Sign-off reads the variant's final database as it stands, so the release
+# runs make final, then make eco, then this target.
+signoff:
 	status=0; \
 	signoff run $(CONFIG) -j $(CORES) || status=1; \
 	$(MAKE) -k project-checks || status=1; \

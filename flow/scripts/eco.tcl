@@ -114,13 +114,9 @@ foreach net [$block getNets] {
 set skew_margin 25.0
 set skew_buffer BUFx2_ASAP7_75t_R
 
-set early  {}
-set behind {}
+set early {}
 foreach entry [clock_offsets $port_registers slow] {
   lassign $entry offset name
-  if {$offset < 0} {
-    dict set behind $name $offset
-  }
   if {$offset < -$skew_margin} {
     dict set early $name $offset
   } elseif {$offset > $skew_margin} {
@@ -129,116 +125,44 @@ foreach entry [clock_offsets $port_registers slow] {
 }
 utl::info FLW 9504 "eco: [dict size $early] port registers more than $skew_margin ps early"
 
-# Registers and register files below a clock net, through the buffers,
-# inverters and gates of the tree. The tree builder's dummy loads drive
-# nothing and are passed over. The database escapes the brackets in flat
-# names and the timer does not, so the names are returned as the timer gives
-# them.
-proc ::tree_cell {inst} {
-  regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]
-}
-
-proc ::clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst    [$iterm getInst]
-    set outputs [lmap output [$inst getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      $output getNet
-    }]
-    if {![llength $outputs]} {
-      continue
-    }
-    if {![tree_cell $inst]} {
-      lappend sinks [string map {\\ {}} [$inst getName]]
-      continue
-    }
-    foreach output $outputs {
-      lappend sinks {*}[clock_sinks $output]
-    }
-  }
-  return $sinks
-}
-
-proc ::clock_input {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![tree_cell [$driver getInst]]} {
-    return NULL
-  }
-  foreach iterm [[$driver getInst] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-# Each early register's leaf net is followed up the tree for as long as
-# every register below is a port register clocked ahead of the mean. The
-# delay goes on the highest such net, so that registers that share a
-# subtree keep their skew among themselves.
-set delayed  {}
-set blockers {}
-dict for {name offset} $early {
-  set net [[sta::sta_to_db_pin [get_pins $name/CLK]] getNet]
-  while {1} {
-    set upper [clock_input $net]
-    if {$upper eq "NULL"} {
-      break
-    }
-    set key [$upper getName]
-    if {![dict exists $blockers $key]} {
-      dict set blockers $key ""
-      foreach sink [clock_sinks $upper] {
-        if {![dict exists $behind $sink]} {
-          dict set blockers $key $sink
-          break
-        }
-      }
-    }
-    if {[dict get $blockers $key] ne ""} {
-      dict set delayed [$net getName] [dict get $blockers $key]
-      break
-    }
-    set net $upper
-  }
-  if {![dict exists $delayed [$net getName]]} {
-    dict set delayed [$net getName] "the root"
-  }
-}
-
-# Buffers are chained on each net until its earliest register is inside the
-# margin, three at most.
+# Each leaf net gets one buffer that drives only its early port registers'
+# clock pins, so the others on the net keep their arrival. A register still
+# early after that gets another level, three at most. A buffer that would
+# clock a register more than the margin late is taken out again.
 set count 0
-dict for {name blocker} $delayed {
-  set sinks [lmap sink [clock_sinks [$block findNet $name]] {
-    if {![dict exists $behind $sink]} continue
-    set sink
-  }]
-  for {set chain 0} {$chain < 3} {incr chain} {
-    set first [lindex [clock_offsets $sinks slow] 0 0]
-    if {$first >= -$skew_margin} {
-      break
+for {set level 0} {$level < 3} {incr level} {
+  set leaves {}
+  foreach entry [clock_offsets [dict keys $early] slow] {
+    lassign $entry offset name
+    if {$offset >= -$skew_margin} {
+      continue
     }
-    set driver [[$block findNet $name] getFirstOutput]
-    lassign [$driver getAvgXY] found x y
-    set dbu [$block getDbUnitsPerMicron]
-    log_cmd insert_buffer -buffer_cell $skew_buffer -net [string map {\\ {}} $name] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_skew_$count -net_name eco_skew_net_$count
+    set pin [get_pins $name/CLK]
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  if {![dict size $leaves]} {
+    break
+  }
+  dict for {leaf pins} $leaves {
+    # The tool appends a number to the names it is given.
+    set buffer eco_skew_${count}_
+    log_cmd insert_buffer -buffer_cell $skew_buffer -net $leaf -load_pins $pins \
+      -buffer_name $buffer -net_name eco_skew_net_${count}_
     incr count
+    set names   [lmap pin $pins { get_full_name [$pin instance] }]
+    set offsets [clock_offsets $names slow]
+    if {[lindex $offsets end 0] > $skew_margin} {
+      set inserted [get_cells -quiet $buffer*]
+      if {[llength $inserted] != 1} {
+        error "eco: buffer $buffer not found once"
+      }
+      utl::warn FLW 9510 [format "eco: %s would clock %s %+.1f ps late, removed" \
+        $leaf [lindex $offsets end 1] [lindex $offsets end 0]]
+      remove_buffers $inserted
+    }
   }
-  set offsets [clock_offsets $sinks slow]
-  utl::info FLW 9505 [format "eco: %s (above it %s), %d registers, %d buffers, now from %+.1f to %+.1f ps" \
-    $name $blocker [llength $sinks] $chain [lindex $offsets 0 0] [lindex $offsets end 0]]
-  if {[lindex $offsets end 0] > $skew_margin} {
-    utl::warn FLW 9510 "eco: $name is now clocked late"
-  }
+  utl::info FLW 9505 "eco: level $level, [dict size $leaves] leaf nets with early port registers"
 }
-
 report_offsets skewed $port_registers
 
 #==============================================================================

@@ -77,10 +77,11 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make bench`         | `signoff` on lock, design and bench                                    |
 | `make place`         | Synthesis, floorplan and placement with timing                         |
 | `make cts`, `route`, `final` | Later stages of the flow; `RESUME=1` starts a stage from the saved database of the one before |
+| `make eco`           | Port-skew and setup ECO on the routed database (`flow/scripts/eco.tcl`), then the finish and GDS steps |
 | `make check-netlist`, `check-layout`, `check-loop-latency` | The project's target checks on the final database and the RTL |
 | `make scan-sim`, `reset-sim`, `power-ratios` | The project's gate-level checks on the final database (scan shift, outputs after reset, idle and half-load power) |
 | `make views`         | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/views`            |
-| `make signoff`       | The whole flow from a clean checkout, the `signoff` command and every check of the project |
+| `make signoff`       | The `signoff` command and every check of the project on the final database as it stands; a release runs `make final`, `make eco`, then this |
 
 The `signoff` command is the project's sign-off, and only its `SIGNOFF PASS`
 signs the design off. The project's own scripts measure only what it does
