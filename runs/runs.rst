@@ -31,14 +31,19 @@ full2     8             placement   82793  -57        -3.5      .         .     
 full2     8             clock tree  .      -38        -0.3      met       .         .            182.3 x 113.9
 full2     8             global rt.  85682  -74        -2.1      met       0         .            182.3 x 113.9
 full2     8             final       85682  -52        -0.6      met       0         0            182.3 x 113.9
+full3     8             placement   85242  -55        -0.9      .         .         .            182.3 x 113.9
+full3     8             clock tree  .      -20        -0.02     met       .         .            182.3 x 113.9
+full3     8             global rt.  88255  -25        -0.1      met       0         .            182.3 x 113.9
+full3     8             final       88255  -17        -0.02     +2 ps     0         0            182.3 x 113.9
+full3     8             ECO         88528  +9         0         +2 ps     0         0            182.3 x 113.9
 ========  ============  ==========  =====  =========  ========  ========  ========  ===========  ==========
 
 Cells at synthesis are Yosys's count after ABC with the flow's speed
 script, buffers included. Cells at placement are the standard cells of the
 detailed placement, taps and placement buffers included. Timing after the
-clock tree is propagated, and the final row of run full1 is sign-off's
-reading with extracted parasitics; hold there is the worst over both
-corners and modes.
+clock tree is propagated, and the final row of run full1 and the ECO row
+of run full3 are sign-off's reading with extracted parasitics; hold there
+is the worst over both corners and modes.
 
 2. Records
 ==========
@@ -355,3 +360,140 @@ their depth. The port skew comes from five input flops of lane group 2
 that the tree clocks 45 ps ahead of the mean. Neither was taken further in
 this run: an ECO on the routed database (a clock delay cell for the five
 flops, and sizing on the CORDIC paths) is the next step.
+
+2.9 Fused CORDIC stages (full3)
+-------------------------------
+
+Flat synthesis maps the whole design in one ABC run, and the flow's ABC
+script ends with upsize and dnsize. A synthesis with ABC's own timing
+report showed why the paths of the netlist end near one delay: after
+buffering the longest path was 1,253 ps in ABC's model, upsize brought it
+to 711 ps, and dnsize then sized every other path down toward those
+711 ps. That longest path was a CORDIC stage. Yosys writes its -D delay
+target only into its built-in ABC scripts, never into a script file, so the
+flow's clock never reaches ABC. A copy of the script with -D 680 on upsize
+and dnsize (variant t680) gave a netlist of exactly the same area, because
+the target lay below what upsize reached and dnsize keeps the longest path.
+The CORDIC stages therefore set the delay of the whole netlist.
+
+Stages 0 to 4 of the CORDIC now form each outcome of their second iteration
+from the stage inputs in one carry-propagate add (specification, section
+5.3). Before the change went in, the old and the new module were simulated
+side by side on 400,000 random windows, extremes included, and every stage
+register matched; three deliberate faults in the new form were each caught
+within the first cycles. The bench passes in all runs with a latency of 44,
+mutants rose to 28 of 30, and the loop latency is still 21 edges.
+
+The following table compares the two runs. Synthesis slack is read on the
+synthesized netlist without wires or derates, and placement on
+``3_place.odb``.
+
+=========================================  ==============  ==============
+Figure                                     full2           full3
+=========================================  ==============  ==============
+CORDIC stages, synthesis slack             +72 ps          +137 ps
+Derotator products, synthesis slack        +80 ps          +132 ps
+Sum RAM to window register, synthesis      +5.5 ps         +39 ps
+Cells at synthesis                         79,015          82,885
+Utilization at the floorplan               52.9%           55.1%
+Placed WNS, TNS                            -57.3, -3.49    -54.8, -0.94
+Endpoints below -44 ps, placed             20              2
+After the tree and repair                  -37.6, -0.28    -19.7, -0.02
+After global routing and repair            -73.7, -2.13    -25.2, -0.10
+Flow's final report                        -51.7, -0.59    -17.0, -0.02
+Standard cells after routing               85,682          88,255
+=========================================  ==============  ==============
+
+Every group of paths gained with the CORDIC, since dnsize now sizes against
+a shorter longest path. The placed WNS stays above its goal of -44 ps on one
+endpoint (``u_cordic.g_stage[0].g_vector.x[1]``, -54.8 ps), whose path is the
+sign of the first stage's y driving the select of 56 bits through a weak
+inverter of 130 ps slew. The next endpoint is the sum RAM read into the
+window register at -45.0 ps, a path that gets its time back once the tree
+clocks the RAM early. A second variant computed that sign from x0 + y0 and
+x0 - y0 without the operand selects. It placed at -85.5 ps with a TNS of
+-2.71 ns, since ABC then sized the whole netlist differently, and it was
+dropped. Single syntheses of nearly equal RTL move paths by tens of ps, so
+the placed goal is not chased further by small RTL edits.
+
+The flow kept the frozen outline (``CORE_OUTLINE``). Synthesis took 5
+minutes, placement 12, the tree and its repair 8, global routing and repair
+13, and detailed routing 71 in up to 25 GB, of which 27 minutes were spent
+held while another route used the memory. Detailed routing ended with 0
+violations after four passes.
+
+2.10 ECO and sign-off (full3)
+-----------------------------
+
+Sign-off on the routed database of run full3 (``--only
+slack,clocks,electrical``) left two items::
+
+  fail setup/func/SS: -0.01702 ns (at least 0), u_cordic.g_stage[0].g_vector.g_copy.x_copy$_DFF_P_/QN
+  to u_cordic.g_stage[1].g_vector.x[20]$_SDFF_PP0_/D; 1 of 11414 endpoints miss
+  fail port_skew/func/SS/clk: 0.059736 ns (at most 0.04445), in_data[66]$_SDFF_PP0_/CLK at 0.2361,
+  mean 0.2959; 2 of 646 port registers over
+
+``make eco`` (``flow/scripts/eco.tcl``) closes both on the routed database.
+It reads the database with the flow's SPEF at both corners, buffers the
+clock pins of the port registers that are more than 25 ps early, repairs
+setup to a margin of 40 ps by sizing, gives three CORDIC capture flops with
+spare time a later clock, repairs hold with the flow's 10 ps margin (261
+buffers), legalises only the 1,043 new and resized cells, reroutes the
+2,751 nets whose pins changed, fills and joins the supplies, and runs the
+flow's finish and GDS steps. A first round on run full2 with a margin of
+15 ps read +8.4 ps in the ECO and -21.0 ps at sign-off, because a changed
+net loses its SPEF and is timed without wire, hence the margin of 40 ps.
+A first round on run full3 put one buffer high in the input tree and moved
+``in_data[70]`` to +48.7 ps, past the limit on the late side. It was
+stopped before routing, and the ECO now buffers only the early pins of each
+leaf net. The round took 42 minutes at eight threads and 27.8 GB, most of
+it in a detailed route that swept the whole die five times.
+
+The following table gives sign-off's figures before and after the ECO.
+
+=====================================  ================  ================
+Figure                                 Routed            After ECO
+=====================================  ================  ================
+Setup at SS                            -17.0 ps, 1       +9.1 ps
+Hold, worst of SS, TT and FF           +2.2 ps           +2.4 ps
+Port skew at SS                        59.7 ps, 2        33.6 ps
+Clock slew at TT                       .                 46.8 ps
+Static drop, worse rail                .                 2.38%
+Power at full load                     .                 95.3 mW
+Standard cells                         88,255            88,528
+=====================================  ================  ================
+
+The whole sign-off run on the ECO database (run ``full3`` of the command,
+at commit 5dcc367) passed 27 checks and failed slack and clocks only on
+their pending rows, which no longer covered anything::
+
+  FAIL  slack        36 of 37 items passed
+          fail pending/*: nothing fails under the pending row outwash_cpr:slack: remove the row
+  FAIL  clocks       16 of 17 items passed
+          fail pending/*: nothing fails under the pending row outwash_cpr:clocks: remove the row
+  PASS  faults       8 of 8 items passed, 1800 s
+
+With the two rows removed, a second whole run (``full3b``) gave the
+verdict below, and ``runs/signoff.csv`` holds its figures.
+
+::
+
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  faults       8 of 8 items passed, 1894 s
+  SIGNOFF PASS outwash_cpr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The project's own checks passed on the same database: 17 chains of 98 to
+334 flops flushed and patterned with 0 mismatches, no unknown control
+output in 450 samples after reset, SLVT 15.3%, gated flops 95.6%, the
+layout targets with 0 misses and the loop at 21 edges. Standard-cell power
+was 48.7 mW at full load in the project's window, 57.4% of it at half load
+and 6.9% at idle. The hand-off views (GDS, LEF, Liberty and SPEF at both
+corners, netlist and SDC) were written by ``make views``.
+
+Hold is met with only 2.4 ps to spare, the same before and after the ECO,
+and flat timing of a top with its blocks has read hold 4 to 6 ps below a
+block's own reading (``signoff help closing``, section "asap7, at 20,000
+cells and more"), so the macro's port paths need a look at chip level. The ECO's own timing reads setup about 29 ps high, so a round
+is judged only by sign-off. The ECO's retry on a pin without an access
+point (DRT-1231) has never been exercised.
