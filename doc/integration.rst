@@ -70,3 +70,10 @@ least 30 ns with both clocks running.
 ``clk`` enters at the north centre and ``ring_clk`` on the north edge. The
 two clocks are asynchronous. In scan shift both run at 10 ns, with
 ``test_mode`` and ``scan_en`` at 1.
+
+The port budgets count from the mean clock arrival at the port registers,
+297 ps after ``clk`` at SS in the final database. Setup inside the macro
+has 9.1 ps to spare at SS and hold 2.4 ps, both read by the sign-off
+command on the extracted layout. The hold margin is thin, so paths across
+the macro's edge need flat timing with the chip's clock tree at both
+corners.

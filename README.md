@@ -11,32 +11,35 @@ file macros; the chip carries eight instances.
 
 ![Routed layout](runs/outwash_cpr_routed.png)
 
-The picture is the routed design of run `full1` (`runs/runs.rst`, section
-2.7), from the flow's final report, halved by `scripts/png_half.py`: input
-and sector logic in the west, the symbol RAMs in two staggered columns with
-the estimator RAMs between them, the derotator slices in the east, and the
-M8 and M9 power straps over all of it.
+The picture is the routed design of run `full3` after its ECO
+(`runs/runs.rst`, sections 2.9 and 2.10), from the flow's final report,
+halved by `scripts/png_half.py`. The M8 and M9 power straps cover most of
+it; the register files sit along the west edge under the equalizer pins.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `a681bfc`
-(specification, section 13), with a die of 186.624 x 118.260 um. Run
-`full2` took the frozen RTL from an empty build folder through routing,
-GDS and the whole sign-off run. Sign-off passed DRC, LVS, equivalence,
-gate-level simulation, crossings, hold, electrical rules and static IR
-drop, and two items stay open: setup misses by 51.7 ps on 44 endpoints in
-the first CORDIC stage, and port skew is 0.6 ps over its limit on five
-input flops. Both are listed in `signoff/pending` with their causes, as
-are placed timing (13 ps short of its goal) and the cell count, about 1.7
-times the planned 50,000 even at the smallest phase width the
-specification allows. The project's own checks all pass on the final
-database.
+Run `full3` took the RTL of commit `e36447a` (the CORDIC change after the
+freeze, specification section 13) from an empty build folder through the
+flow, then `make eco` and the whole sign-off run. Every check of the
+`signoff` command passed on that database: DRC, LVS, equivalence, the
+netlist against the RTL, gate-level simulation, crossings, setup (+9.1 ps
+at SS), hold (+2.4 ps), port skew (33.6 ps against 44.45 ps), electrical
+rules, static IR drop, power, coverage, mutants and the project's own
+checks under `faults`. The sign-off run ended in **SIGNOFF PASS** (29
+checks passed, 5 not applicable), `runs/runs.rst` section 2.10, and its
+figures are in `runs/signoff.csv`.
+
+Two of the project's own targets stay open in `signoff/pending`: placed
+timing before repair is -54.8 ps on one endpoint against a goal of
+-44 ps, and the block has 88,528 standard cells, about 1.8 times the
+planned 50,000 even at the smallest phase width the specification allows.
+The project's own checks all pass on the final database.
 
 ## Targets and results
 
 The following table compares each target of the specification with the
 latest measured figure and the run that gave it (`runs/runs.rst`; run
-`full2` is section 2.8).
+`full3` is sections 2.9 and 2.10).
 
 | Target                                   | Limit                    | Measured                                   | Run                               |
 |------------------------------------------|--------------------------|--------------------------------------------|-----------------------------------|
@@ -44,21 +47,21 @@ latest measured figure and the run that gave it (`runs/runs.rst`; run
 | Input-to-output latency                  | at most 44, same in every run | 44 in all twelve runs                 | signoff bench and goals           |
 | Frequency loop latency                   | at most 24 cycles        | 21 (22 in the budget table's count)        | `make check-loop-latency`         |
 | Bench lines, branches                    | 90%, 90%                 | 100%, 99.5%                                | signoff coverage                  |
-| Mutants caught                           | 85% of 30, 70% of 20     | 27 of 30, 20 of 20                         | signoff mutants, run `est`        |
-| Main clock setup at SS, OCV 5%           | 889 ps, slack >= 0       | **-51.7 ps** on 44 endpoints, extracted    | signoff, run `full2`              |
-| Placed timing before repair              | WNS no worse than -44 ps | **-57.3 ps**, TNS -3.49 ns                 | run `full2`, placement            |
-| Hold at SS and FF                        | slack >= 0               | +5.3 ps                                    | signoff, run `full2`              |
-| Port register skew                       | 5% of the period         | **45.0 ps** on 5 of 646 (limit 44.45)      | signoff, run `full2`              |
-| Static IR drop                           | 3% a rail                | 2.16% VDD, 2.38% VSS                       | signoff, run `full2`              |
-| DRC, LVS                                 | clean                    | pass, pass                                 | signoff, run `full2`              |
-| Standard cells                           | about 50,000             | **85,682** after routing                   | run `full2`                       |
-| Starting utilization, outline            | 53%, 1.6:1               | 52.9%, core 182.3 x 113.9 um               | run `full2`, floorplan            |
-| Clock-gated flops                        | at least 90%             | 95.6%                                      | `make check-netlist`, run `full2` |
-| SLVT share                               | at most 32%              | 13.9% of standard cells                    | `make check-netlist`, run `full2` |
-| Idle standard-cell power                 | at most 15% of full load | 6.5% (3.13 of 48.08 mW, typical)           | `make power-ratios`, run `full2`  |
-| Half-load standard-cell power            | at most 65% of full load | 56.7% (27.25 mW)                           | `make power-ratios`, run `full2`  |
-| Scan chains                              | 17, synchronisers out    | 17 chains of 98 to 334 flops, flush and pattern pass | `make scan-sim`, run `full2` |
-| Control outputs after reset              | known                    | known in all 450 samples                   | `make reset-sim`, run `full2`     |
+| Mutants caught                           | 85% of 30, 70% of 20     | 28 of 30, 20 of 20                         | signoff mutants, run `full3`      |
+| Main clock setup at SS, OCV 5%           | 889 ps, slack >= 0       | +9.1 ps, extracted                         | signoff, run `full3` after ECO    |
+| Placed timing before repair              | WNS no worse than -44 ps | **-54.8 ps** on 1 endpoint, TNS -0.94 ns   | run `full3`, `3_place.odb`        |
+| Hold at SS and FF                        | slack >= 0               | +2.4 ps                                    | signoff, run `full3` after ECO    |
+| Port register skew                       | 5% of the period         | 33.6 ps (limit 44.45)                      | signoff, run `full3` after ECO    |
+| Static IR drop                           | 3% a rail                | 2.38% at the worse rail                    | signoff, run `full3` after ECO    |
+| DRC, LVS                                 | clean                    | pass, pass                                 | signoff, run `full3` after ECO    |
+| Standard cells                           | about 50,000             | **88,528** after routing and ECO          | run `full3` after ECO             |
+| Starting utilization, outline            | 53%, 1.6:1               | 55.1% in the frozen core of 182.3 x 113.9 um | run `full3`, floorplan          |
+| Clock-gated flops                        | at least 90%             | 95.6%                                      | `make check-netlist`, run `full3` |
+| SLVT share                               | at most 32%              | 15.3% of standard cells                    | `make check-netlist`, run `full3` |
+| Idle standard-cell power                 | at most 15% of full load | 6.9% (3.37 of 48.70 mW, typical)           | `make power-ratios`, run `full3`  |
+| Half-load standard-cell power            | at most 65% of full load | 57.4% (27.96 mW)                           | `make power-ratios`, run `full3`  |
+| Scan chains                              | 17, synchronisers out    | 17 chains of 98 to 334 flops, flush and pattern pass | `make scan-sim`, run `full3` |
+| Control outputs after reset              | known                    | known in all 450 samples                   | `make reset-sim`, run `full3`     |
 
 Register file power (10 mW at full load) and the IR drop rest on the
 register files' planning figures (2.0 and 1.0 mW) and typical-only view,
