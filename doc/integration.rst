@@ -11,6 +11,14 @@ equalizer output on its west edge and an FEC input on its east edge. The
 hand-off views are built by ``make views`` into ``build/views``: GDS, LEF,
 Liberty, the final netlist, SPEF and the SDC of each mode.
 
+The Liberty views are written one corner to a session, since with several
+corners loaded the fast view takes the slow corner's delays. They are
+written without the constraints' driving cells, so that the chip's own
+clock driver is not counted twice: with the driver on ``clk`` every
+clock-to-output arc was 37.3 ps longer at SS and 15.7 ps longer at FF
+(``fec_valid``, run full3), which would read hold on the macro's outputs that
+much better than flat timing.
+
 2. Equalizer side
 =================
 
@@ -77,3 +85,20 @@ has 9.1 ps to spare at SS and hold 2.4 ps, both read by the sign-off
 command on the extracted layout. The hold margin is thin, so paths across
 the macro's edge need flat timing with the chip's clock tree at both
 corners.
+
+The sign-off hold reports of run full3 list the ten thinnest paths at
+each corner, and the two thinnest at every corner touch the input
+registers ``in_data[78]`` and ``in_data[74]``. The clock of ``in_data[78]``
+passes two buffers that the ECO added to bring the port skew within its
+limit.
+
+=======================================================  =======  ======  ======
+Path                                                     SS       TT      FF
+=======================================================  =======  ======  ======
+Scan data ``u_window.window_x[3]`` into ``in_data[78]``  2.4 ps   6.0 ps  6.1 ps
+Port ``eq_data[78]`` into ``in_data[78]``                6.5 ps   5.4 ps  5.1 ps
+``in_data[74]`` into ``u_window.window_y[1]``            14.7 ps  7.3 ps  3.3 ps
+=======================================================  =======  ======  ======
+
+Only the second row crosses the macro's edge. A chip-level check should
+read the hold of ``eq_data[78]`` in flat timing at every corner.

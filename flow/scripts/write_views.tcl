@@ -17,12 +17,34 @@ foreach name {fakeregfile_64x64 fakeregfile_32x46} {
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+# write_timing_model counts an input's driving cell into every arc of the
+# model, the clock port's too. With the constraints' driver on clk, the clock
+# reached a flop 37.7 ps later at SS (314.9 ps against 277.2 ps, run full3),
+# so every clock-to-output arc was that much long, and a top would read hold
+# on the macro's outputs that much better than flat timing. A later set_drive
+# 0 does not remove a driving cell, so the views are written from a copy of
+# the constraints without it, and the inputs are ideal.
+set view_sdc [file join $views outwash_cpr_$corner.no_driver.sdc]
+set source_file [open $::env(FLOW_SDC) r]
+set target_file [open $view_sdc w]
+set dropped 0
+foreach line [split [read $source_file] "\n"] {
+  if {[regexp {^\s*set_driving_cell\s} $line]} {
+    incr dropped
+    continue
+  }
+  puts $target_file $line
+}
+close $source_file
+close $target_file
+if {$dropped == 0} {
+  file delete $view_sdc
+  error "write_views: no set_driving_cell found in $::env(FLOW_SDC); the constraints changed, check this script"
+}
 
-# The port driver would be counted into every arc of the timing model, so
-# the inputs are left ideal here.
-set_drive 0 [all_inputs]
+set ::clock_tree_built 1
+read_sdc $view_sdc
+file delete $view_sdc
 
 # Parasitics
 define_process_corner -ext_model_index 0 X
