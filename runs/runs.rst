@@ -1,6 +1,6 @@
-=====================
+======================
 Outwash-CPR: run table
-=====================
+======================
 
 1. Runs
 =======
@@ -36,6 +36,7 @@ full3     8             clock tree  .      -20        -0.02     met       .     
 full3     8             global rt.  88255  -25        -0.1      met       0         .            182.3 x 113.9
 full3     8             final       88255  -17        -0.02     +2 ps     0         0            182.3 x 113.9
 full3     8             ECO         88528  +9         0         +2 ps     0         0            182.3 x 113.9
+rst1      8             placement   86707  -74        -3.3      .         .         .            182.3 x 113.9
 ========  ============  ==========  =====  =========  ========  ========  ========  ===========  ==========
 
 Cells at synthesis are Yosys's count after ABC with the flow's speed
@@ -497,3 +498,46 @@ block's own reading (``signoff help closing``, section "asap7, at 20,000
 cells and more"), so the macro's port paths need a look at chip level. The ECO's own timing reads setup about 29 ps high, so a round
 is judged only by sign-off. The ECO's retry on a pin without an access
 point (DRT-1231) has never been exercised.
+
+2.11 Reset folded into the late selects (rst1)
+----------------------------------------------
+
+The two worst placed endpoints of run full3 both ended in the AND gate
+that maps a synchronous reset in front of the flop: 46 ps of the first
+CORDIC stage's path (``u_cordic.g_stage[0].g_vector.x[1]``, -54.8 ps) and
+27 ps of the sum RAM read into ``u_window.window_x[18]`` (-44.9 ps). Run
+rst1 kept every reset but folded it into the logic: in the CORDIC stages
+into both selects of the second iteration, so that with both selects low
+the registers load zero, and in the window register into the operands of
+the subtract, so that both are zero in reset. The bench passed all 16 runs
+with a latency of 44 (``signoff run --only lock,design,bench``).
+
+Synthesis gave 83,074 cells and placement 86,707 at 55.0% utilization in
+the same outline. Placed setup at SS (``3_place.odb``, placement
+parasitics) was -74.0 ps with a TNS of -3.32 ns, against -54.8 ps and
+-0.94 ns for run full3, and 19 of the 40 worst endpoints were below
+-44.45 ps. The reset gates were gone from the paths, but the worst path
+was now the first stage's four-word add itself (from
+``u_window.window_x_sign`` through the operand select and the add into
+``u_cordic.g_stage[0].g_vector.y[18]``, 911.8 ps of arrival), which ABC
+had mapped about 60 ps slower than in run full3. The change was dropped.
+This is the third RTL edit of the first CORDIC stage that moved its placed
+slack by tens of ps in either direction through ABC's sizing alone
+(record 2.9), so the goal of -44 ps needs a first stage with fewer levels
+of logic, not a local edit. The flow was not run past placement.
+
+2.12 Timing views without a driving cell (full3)
+-------------------------------------------------
+
+``write_timing_model`` counts an input's driving cell into every arc of
+the model. The view script set ``set_drive 0`` on the inputs after reading
+the constraints, which did not remove the driving cell: on the final
+database of run full3 the clock reached ``u_window.window_x[18]`` at
+314.9 ps at SS both before and after that command, and at 277.2 ps with
+the constraints read without ``set_driving_cell``. The views are now
+written from a copy of the constraints without it, and the clock-to-output
+arc of ``fec_valid`` fell by 37.3 ps at SS and 15.7 ps at FF. Each corner
+is still written in a session of its own. The script stops if the
+constraints hold no ``set_driving_cell``, and did so once on a copy
+without it.
+

@@ -33,7 +33,11 @@ Two of the project's own targets stay open in `signoff/pending`: placed
 timing before repair is -54.8 ps on one endpoint against a goal of
 -44 ps, and the block has 88,528 standard cells, about 1.8 times the
 planned 50,000 even at the smallest phase width the specification allows.
-The project's own checks all pass on the final database.
+The project's own checks all pass on the final database. A later trial
+that folded the synchronous resets into the first CORDIC stage's selects
+placed at -74.0 ps (run `rst1`, `runs/runs.rst` section 2.11) and was
+dropped. The hand-off views are now written without the constraints'
+driving cells (section 2.12).
 
 ## Targets and results
 
