@@ -220,8 +220,10 @@ reset-sim:
 	python3 scripts/cell_models.py $(GATE)/reset/outwash_cpr.v $(GATE)/reset/cells.v --sequential kit
 	iverilog -g2012 -s cpr_reset_tb -o $(GATE)/reset/reset.vvp tb/cpr_reset_tb.sv \
 	  $(GATE)/reset/outwash_cpr.v $(GATE)/reset/cells.v $(RAM_MODELS) > $(GATE)/reset/build.log 2>&1
-	vvp -n $(GATE)/reset/reset.vvp 2>&1 | tee $(GATE)/reset/sim.log
-	grep -q 'RESET PASS' $(GATE)/reset/sim.log
+	for order in both main_first ring_first; do \
+	  vvp -n $(GATE)/reset/reset.vvp +order=$$order 2>&1 | tee $(GATE)/reset/sim_$$order.log; \
+	  grep -q 'RESET PASS' $(GATE)/reset/sim_$$order.log || { echo "reset-sim: order $$order fails"; exit 1; }; \
+	done
 
 # The dumps are large, so each is cut to its window at once and all are
 # removed after the power run.

@@ -238,7 +238,7 @@ The following table lists them.
 Target              Simulator   Check
 ==================  ==========  =====================================================================
 ``scan-sim``        Icarus      A flush and a pattern pass unchanged through every scan chain
-``reset-sim``       Icarus      No control output is unknown after both resets at their minimum length
+``reset-sim``       Icarus      No control output is unknown after the resets, released together or apart
 ``power-ratios``    Verilator   Standard-cell power at idle and at half load against full load
 ==================  ==========  =====================================================================
 
@@ -283,11 +283,23 @@ mode.
 -----------------------
 
 ``tb/cpr_reset_tb.sv`` starts from an unknown state. It holds ``rst_n`` and
-``ring_rst_n`` low together for 30 ns with both clocks running, releases
-them, and keeps ``eq_valid``, the ring controls, ``test_mode`` and
-``scan_en`` at 0. From the release it samples each output half a period
-after every edge of its clock, for 450 ``clk`` cycles and 40 ``ring_clk``
-cycles. The following table gives the outputs checked.
+``ring_rst_n`` low for 30 ns with both clocks running, releases them, and
+keeps ``eq_valid``, the ring controls, ``test_mode`` and ``scan_en`` at 0.
+``make reset-sim`` runs it three times, one for each release order given
+by ``+order``:
+
+- ``both`` releases the two resets together, and the check runs for 450
+  ``clk`` cycles and 40 ``ring_clk`` cycles;
+- ``main_first`` releases ``rst_n`` at 30 ns and ``ring_rst_n`` 100 ns
+  later;
+- ``ring_first`` releases ``ring_rst_n`` at 30 ns and ``rst_n`` 100 ns
+  later.
+
+In the two staggered runs the check starts at the first release, so each
+domain's outputs are sampled while the other is still in reset, and runs
+for 562 ``clk`` cycles and 50 ``ring_clk`` cycles. An output is sampled
+half a period after every edge of its clock. The following table gives
+the outputs checked.
 
 ==================  ==========  ===============================================
 Output              Clock       A miss is
@@ -353,7 +365,10 @@ power_idle_window    ``power-ratios``  Idle window moved onto the traffic of the
 
 Each fault was also run by hand, and the clean copy passed in every case.
 On the first routed database the scan fault gave 683 mismatches on chain 3
-and the reset fault left ``fec_valid`` unknown in all 450 samples. The
+and the reset fault left ``fec_valid`` unknown in all 450 samples. On the
+ECO database of run full3 the three release orders caught the reset fault
+in all 450, 562 and 562 samples, and an unknown ``+order`` fails the run.
+The
 power fault, run on the database after clock tree synthesis, gave idle
 power at 85% of full load. Two scan inputs exchanged between chains 1 and
 2 are caught before the simulation, by the chain trace.

@@ -541,3 +541,14 @@ is still written in a session of its own. The script stops if the
 constraints hold no ``set_driving_cell``, and did so once on a copy
 without it.
 
+
+2.13 Reset release orders (full3)
+---------------------------------
+
+The four-state reset check (``make reset-sim``) released both resets
+together only. It now runs three times: together, main reset first and
+ring reset first, the second reset 100 ns after the first, with the check
+running from the first release. On the ECO database of run full3 all three
+passed with 0 misses in 450, 562 and 562 ``clk`` samples (40, 50 and 50
+``ring_clk`` samples). On a copy damaged by the fault ``valid_reset_cut``
+each order failed in every sample, and an unknown order fails the run.

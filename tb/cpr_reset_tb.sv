@@ -14,6 +14,7 @@ module cpr_reset_tb;
   localparam int CHECK_EDGES     = 450;
   localparam int RING_FIRST_PS   = 3100;
   localparam int RING_HALF_PS    = 5000;
+  localparam int STAGGER_PS      = 100000;
 
   // ===========================================================================
   // Ports
@@ -131,7 +132,8 @@ module cpr_reset_tb;
   endfunction
 
   initial begin
-    int failures;
+    int    failures;
+    string order;
 
     // both resets from time zero, at the minimum length
     rst_n        = 1'b0;
@@ -156,11 +158,38 @@ module cpr_reset_tb;
     foreach (scan_unknown[chain])
       scan_unknown[chain] = 0;
 
+    // +order=both releases the two resets together; main_first and
+    // ring_first release one at the minimum length and hold the other low
+    // for another STAGGER_PS, with the checks running from the first
+    // release, so that each domain's outputs are seen while the other is
+    // still in reset.
+    if (!$value$plusargs("order=%s", order))
+      order = "both";
+    if (order != "both" && order != "main_first" && order != "ring_first") begin
+      $display("reset_sim: unknown order %s", order);
+      $display("RESET FAIL");
+      $finish;
+    end
+
     #(RESET_PS / 1000.0);
-    rst_n      = 1'b1;
-    ring_rst_n = 1'b1;
-    checking   = 1'b1;
-    $display("reset_sim: both resets released at %0t after %0d ps low", $realtime, RESET_PS);
+    if (order == "both") begin
+      rst_n      = 1'b1;
+      ring_rst_n = 1'b1;
+      checking   = 1'b1;
+      $display("reset_sim: both resets released at %0t after %0d ps low", $realtime, RESET_PS);
+    end else begin
+      if (order == "main_first")
+        rst_n = 1'b1;
+      else
+        ring_rst_n = 1'b1;
+      checking = 1'b1;
+      $display("reset_sim: %s reset released at %0t after %0d ps low", order == "main_first" ? "main" : "ring",
+               $realtime, RESET_PS);
+      #(STAGGER_PS / 1000.0);
+      rst_n      = 1'b1;
+      ring_rst_n = 1'b1;
+      $display("reset_sim: other reset released at %0t", $realtime);
+    end
 
     repeat (CHECK_EDGES) @(posedge clk);
     @(negedge clk);

@@ -65,7 +65,7 @@ latest measured figure and the run that gave it (`runs/runs.rst`; run
 | Idle standard-cell power                 | at most 15% of full load | 6.9% (3.37 of 48.70 mW, typical)           | `make power-ratios`, run `full3`  |
 | Half-load standard-cell power            | at most 65% of full load | 57.4% (27.96 mW)                           | `make power-ratios`, run `full3`  |
 | Scan chains                              | 17, synchronisers out    | 17 chains of 98 to 334 flops, flush and pattern pass | `make scan-sim`, run `full3` |
-| Control outputs after reset              | known                    | known in all 450 samples                   | `make reset-sim`, run `full3`     |
+| Control outputs after reset              | known                    | known in 450 + 562 + 562 samples, 3 release orders | `make reset-sim`, run `full3`     |
 
 Register file power (10 mW at full load) and the IR drop rest on the
 register files' planning figures (2.0 and 1.0 mW) and typical-only view,
