@@ -526,6 +526,15 @@ slack by tens of ps in either direction through ABC's sizing alone
 (record 2.9), so the goal of -44 ps needs a first stage with fewer levels
 of logic, not a local edit. The flow was not run past placement.
 
+Moving the second iteration's select of the first stage behind its
+register, so that the stage keeps both outcomes and the next stage
+selects, was considered next and not tried. On ``3_place.odb`` of run
+full3 the worst placed slack of the later CORDIC stages' data registers is
++5.8 ps (stage 1), +9.8 ps (stage 2), +5.9 ps (stage 3) and +4.2 ps
+(stage 4), so a select of some 40 ps moved into stage 1 would make it the
+worst path. ABC's downsizing against the longest path leaves no stage
+with spare time (record 2.9).
+
 2.12 Timing views without a driving cell (full3)
 -------------------------------------------------
 
