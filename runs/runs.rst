@@ -37,6 +37,8 @@ full3     8             global rt.  88255  -25        -0.1      met       0     
 full3     8             final       88255  -17        -0.02     +2 ps     0         0            182.3 x 113.9
 full3     8             ECO         88528  +9         0         +2 ps     0         0            182.3 x 113.9
 rst1      8             placement   86707  -74        -3.3      .         .         .            182.3 x 113.9
+sgn2      8             placement   85648  -73        -0.73     .         .         .            182.3 x 113.9
+sgn3      8             placement   84919  -48        -0.35     .         .         .            182.3 x 113.9
 ========  ============  ==========  =====  =========  ========  ========  ========  ===========  ==========
 
 Cells at synthesis are Yosys's count after ABC with the flow's speed
@@ -561,3 +563,51 @@ running from the first release. On the ECO database of run full3 all three
 passed with 0 misses in 450, 562 and 562 ``clk`` samples (40, 50 and 50
 ``ring_clk`` samples). On a copy damaged by the fault ``valid_reset_cut``
 each order failed in every sample, and an unknown order fails the run.
+
+2.14 Two copies of the first CORDIC stage's sign (sgn2)
+-------------------------------------------------------
+
+In run full3 the sign of y1 in the first CORDIC stage drove all 56
+selects of the second iteration (42 data bits and 14 angle bits) through
+a buffer tree, whose weak inverter (INVx1, 6 loads, 131 ps of slew) made
+the worst placed path. Run sgn2 forms a second copy of that sign from the
+window register's copies of its two sign bits (``window_x_sign`` and
+``window_y_sign``), so that synthesis cannot merge the two copies. The
+first copy selects y and the stage's copy flops, the second selects x
+and z. The bench passed all 16 runs with a latency of 44.
+
+Synthesis gave 82,860 cells and placement 85,648 at 55.0% utilization in
+the same outline. Placed setup at SS (``3_place.odb``) was -72.9 ps with
+a TNS of -0.73 ns (run full3: -54.8 ps, -0.94 ns). The first CORDIC
+stage's worst endpoint rose from -54.8 ps to -20.2 ps, and every
+endpoint of the CORDIC was at -32.3 ps or better. The worst two endpoints
+were now ``u_window.window_y_sign`` and ``u_window.window_y[18]``, both on
+one D net at -72.9 ps, the sum RAM read through the 19-bit subtract and
+the reset gate; the next endpoint was at -33.3 ps. That path starts at the
+register file's output, 239.8 ps after the clock. The flow gives ABC only
+a driving cell and a load (``abc.constr``), no arrival times, so every
+path starts from zero at a flop's or a macro's output; ABC thus misses the register
+file's extra 100 to 130 ps over a flop's clock-to-output, and downsized the
+subtract as if that time were there (620 ps for 19 bits in this run).
+
+Run sgn3 added the fold of the window register's reset from run rst1
+(record 2.11) to run sgn2; the CORDIC keeps its reset gates. The bench
+passed all 16 runs with a latency of 44. Synthesis gave 83,065 cells and
+placement 84,919. Placed setup at SS was -47.9 ps with a TNS of -0.35 ns,
+the best of all runs, and one endpoint was below -44.45 ps:
+``u_window.window_y[18]`` at -47.9 ps, then ``u_window.window_y_sign`` at
+-36.3 ps. The worst path is the sum RAM read through 19 gates of the
+subtract; ABC put the reset back as an AND2 after the last XNOR (35 ps),
+so the fold did not hold on that bit, and the gain over run sgn2 on the
+window register is ABC's mapping as much as the fold. The CORDIC's worst
+endpoint was -24.6 ps.
+
+The RTL change of run sgn3 is kept as ``runs/sgn3.patch`` and is not part
+of the signed-off design: adopting it needs the whole flow, the ECO and
+sign-off again, about three and a half hours at the stage times of run
+full3 (records 2.9 and 2.10). It comes 3.5 ps short of the placed goal,
+on the sum RAM read, whose access time ABC does not see. Reading the RAM
+one edge earlier, or registering its output, would take that path out of
+ABC's blind spot; what either costs in the RAM's schedule or in latency
+is not yet worked out.
+
