@@ -39,6 +39,7 @@ full3     8             ECO         88528  +9         0         +2 ps     0     
 rst1      8             placement   86707  -74        -3.3      .         .         .            182.3 x 113.9
 sgn2      8             placement   85648  -73        -0.73     .         .         .            182.3 x 113.9
 sgn3      8             placement   84919  -48        -0.35     .         .         .            182.3 x 113.9
+sgn3      8             clock tree  .      -110       -0.93     met       .         .            182.3 x 113.9
 ========  ============  ==========  =====  =========  ========  ========  ========  ===========  ==========
 
 Cells at synthesis are Yosys's count after ABC with the flow's speed
@@ -601,6 +602,21 @@ subtract; ABC put the reset back as an AND2 after the last XNOR (35 ps),
 so the fold did not hold on that bit, and the gain over run sgn2 on the
 window register is ABC's mapping as much as the fold. The CORDIC's worst
 endpoint was -24.6 ps.
+
+Run sgn3 went on through the clock tree and its repair. The flow's
+report after repair read -108.6 ps and a TNS of -0.93 ns on 16 endpoints,
+and a reading of ``4_cts.odb`` with propagated clocks gave -110.0 ps. The
+worst path was not in ``clk``: it runs from the port ``rst_n`` through the
+reset synchroniser's test-mode bypass into the subtract and on to
+``u_window.window_x_sign``, under the constraints' maximum delay of one
+period from the reset ports. The fold put the reset in front of the
+subtract, so in test mode the port now drives 19 levels of logic, where
+before it drove one gate at each flop. The worst ``clk`` path after the
+tree was -0.7 ps (stage 2 into stage 3 of the CORDIC), against -19.7 ps
+in run full3. The run was stopped during global routing, and the fold of
+the window register's reset is not a candidate as it stands; the second
+sign copy of run sgn2 is. Hold repair after the tree added 1,650 buffers
+and met its margin of 10 ps.
 
 The RTL change of run sgn3 is kept as ``runs/sgn3.patch`` and is not part
 of the signed-off design: adopting it needs the whole flow, the ECO and

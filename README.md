@@ -38,8 +38,10 @@ that folded the synchronous resets into the first CORDIC stage's selects
 placed at -74.0 ps (run `rst1`, `runs/runs.rst` section 2.11) and was
 dropped. A second copy of that stage's sign, with the window register's
 reset folded into its operands, placed at -47.9 ps on one endpoint and
-TNS -0.35 ns (run `sgn3`, section 2.14); its RTL change is kept in
-`runs/sgn3.patch` and is not part of the signed-off design. The hand-off views are now written without the constraints'
+TNS -0.35 ns (run `sgn3`, section 2.14). After the tree, though, the
+fold put the reset port's test-mode path through the window subtract
+(-110 ps), so only the sign copy is a candidate. The RTL change is kept
+in `runs/sgn3.patch` and is not part of the signed-off design. The hand-off views are now written without the constraints'
 driving cells (section 2.12).
 
 ## Targets and results
