@@ -38,6 +38,7 @@ full3     8             final       88255  -17        -0.02     +2 ps     0     
 full3     8             ECO         88528  +9         0         +2 ps     0         0            182.3 x 113.9
 rst1      8             placement   86707  -74        -3.3      .         .         .            182.3 x 113.9
 sgn2      8             placement   85648  -73        -0.73     .         .         .            182.3 x 113.9
+sgn2      8             clock tree  .      -38        -0.21     met       .         .            182.3 x 113.9
 sgn3      8             placement   84919  -48        -0.35     .         .         .            182.3 x 113.9
 sgn3      8             clock tree  .      -110       -0.93     met       .         .            182.3 x 113.9
 ========  ============  ==========  =====  =========  ========  ========  ========  ===========  ==========
@@ -626,4 +627,19 @@ on the sum RAM read, whose access time ABC does not see. Reading the RAM
 one edge earlier, or registering its output, would take that path out of
 ABC's blind spot; what either costs in the RAM's schedule or in latency
 is not yet worked out.
+
+Run sgn2 was repeated from an empty build folder and placed identically
+(-72.9 ps, TNS -0.73 ns), then taken through the clock tree and its
+repair. The flow's report after repair read -37.1 ps on 8 endpoints, and
+``4_cts.odb`` with propagated clocks gave -37.9 ps and a TNS of -0.21 ns
+(run full3: -19.7 ps on 1 endpoint). The worst path runs from
+``u_window.block_x[1]`` through the sum and the subtract into
+``u_window.window_x_sign``. Its launch clock on ``u_window.odd_clk``
+arrives at 433.5 ps, behind three delay buffers that the tree builder
+added, while the capture clock on ``u_window.even_clk`` arrives about
+170 ps earlier in its cycle. The CORDIC is no longer the worst after the
+tree. The sign copy helps the placed figure, but after the tree the
+window register's two gated clocks decide, so the candidate needs the
+window clocks balanced as well before it can replace run full3's RTL.
+The run was stopped after the tree.
 

@@ -40,8 +40,10 @@ dropped. A second copy of that stage's sign, with the window register's
 reset folded into its operands, placed at -47.9 ps on one endpoint and
 TNS -0.35 ns (run `sgn3`, section 2.14). After the tree, though, the
 fold put the reset port's test-mode path through the window subtract
-(-110 ps), so only the sign copy is a candidate. The RTL change is kept
-in `runs/sgn3.patch` and is not part of the signed-off design. The hand-off views are now written without the constraints'
+(-110 ps). The sign copy alone (run `sgn2`) read -37.9 ps after the
+tree, against -19.7 ps for run `full3`, on the window register's two gated
+clocks. Both RTL changes are kept in `runs/` as patches and are not part
+of the signed-off design. The hand-off views are now written without the constraints'
 driving cells (section 2.12).
 
 ## Targets and results
