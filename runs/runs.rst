@@ -41,6 +41,11 @@ sgn2      8             placement   85648  -73        -0.73     .         .     
 sgn2      8             clock tree  .      -38        -0.21     met       .         .            182.3 x 113.9
 sgn3      8             placement   84919  -48        -0.35     .         .         .            182.3 x 113.9
 sgn3      8             clock tree  .      -110       -0.93     met       .         .            182.3 x 113.9
+full4a    8             placement   .      -65        -0.52     .         .         .            182.3 x 113.9
+full4     8             placement   85782  +9         0         .         .         .            182.3 x 113.9
+full4     8             clock tree  .      +0.02      0         met       .         .            182.3 x 113.9
+full4     8             global rt.  89195  -28        -0.17     met       0         .            182.3 x 113.9
+full4     8             final       89195  -23        -0.04     +1 ps     0         0            182.3 x 113.9
 ========  ============  ==========  =====  =========  ========  ========  ========  ===========  ==========
 
 Cells at synthesis are Yosys's count after ABC with the flow's speed
@@ -643,3 +648,72 @@ window register's two gated clocks decide, so the candidate needs the
 window clocks balanced as well before it can replace run full3's RTL.
 The run was stopped after the tree.
 
+
+2.15 Cumulative sums a stage earlier, prefix subtract (full4a, full4)
+---------------------------------------------------------------------
+
+Run sgn2 (record 2.14) showed the sum RAM read as the worst placed path
+once the first CORDIC stage had its second sign copy. The read leaves the
+register file 239.8 ps after the clock and then went through the block
+sum, the cumulative add and the window subtract. Run full4a keeps the sign
+copy of run sgn2 and registers the cumulative sums at edge 2b + 7, as the
+previous cumulative sum plus both cycle sums of the block in one add, in
+place of the block sum (specification, sections 5.2 and 13, as changed by
+``runs/full4.patch``). The window
+register at edge 2b + 8 then subtracts only the register's value from the
+read. The bench passed all 16 runs with a latency of 44, the loop latency
+stayed at 21 edges, and mutants passed with the same two survivors as run
+full3.
+
+Synthesis gave 83,460 cells. Placed setup at SS (``3_place.odb``) was
+-65.2 ps with a TNS of -0.52 ns. The CORDIC's worst endpoint was now
+-4.7 ps, but the window register's worst path, from the read through the
+subtract alone into ``u_window.window_y_sign``, still took 646 ps through
+17 levels of logic: ABC, which sees every flop's and macro's output at
+time zero, maps the subtract as a ripple of carries, since in its model
+the path has time to spare. The placement's cell count of run full4a was
+not kept.
+
+Run full4 puts the subtract in a module of its own, ``cpr_subtract``, a
+Kogge-Stone adder of the read and the inverted cumulative sum with a
+carry-in of 1, whose prefix levels are kept wires, so that ABC maps each
+level alone and the carry depth stays at five levels. The window count's
+test is now an equality of the two counts, which is the same as a zero
+difference modulo 2^8. The bench, the loop latency and the mutants gave
+the same results as for run full4a.
+
+Synthesis gave 84,375 cells, 915 more than run full4a, most of them in
+the kept levels of the two subtracts. Placement gave 85,782 standard cells
+at 55.6% utilization in the frozen outline. Placed setup at SS was
++8.7 ps with a TNS of 0 (``3_place.odb``; the flow's report
+``3_detailed_place.rpt`` gives the same figures), against -54.8 ps and
+-0.94 ns for run full3, so the placed goal of -44 ps is met with 52.7 ps
+to spare. The worst placed endpoints are now the fourth CORDIC stage's
+angle bits (``u_cordic.g_stage[4].z[10]``, +8.7 ps), and the window
+register is no longer among the worst 40.
+
+The tree and its repair left +0.02 ps and a TNS of 0 on ``4_cts.odb``
+with propagated clocks (run full3: -19.7 ps); hold repair added 1,860
+buffers. Global routing had no overflow and read -28.1 ps with a TNS of
+-0.17 ns after its repair, and detailed routing ended with 0 violations
+after 54 minutes at 26 GB. The flow's final report read -23.5 ps, a TNS
+of -0.04 ns and hold +1.4 ps, with 89,195 standard cells. Synthesis took
+5 minutes, placement 13, the tree and its repair 6, global routing and
+repair 14, detailed routing 54 and the final report 4.
+
+The ECO on run full4's routed database stopped in the third pass of its
+detailed route with DRT-1231, a pin without an access point
+(``g_rotate_lane[13].u_phase.offset[5]``, pin SE), on a net that the ECO
+had not touched. Its retry, never exercised before, read the pin from the
+error that the router throws, which carries only the message code, and so
+stopped the round. The retry now tees the router's messages into a string
+and reads the pins from them. On the next round the retry found the
+pin's net, then waited without end for 24 GB of free memory, since the
+stopped route still held its own 26 GB of the machine's 47; the round was
+stopped, and the memory that the ECO itself holds now counts as free. On
+the third round the retry routed that net again, and the route stopped a
+second time on another untouched pin (``g_rotate_lane[9].u_phase.phase[4]``,
+pin SI). The ECO then destroys the wires of every signal net and routes
+them again from their guides. Until its sign-off passes, run full4's RTL
+and specification change is kept as ``runs/full4.patch`` and is not part
+of the signed-off design.

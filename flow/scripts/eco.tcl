@@ -325,29 +325,47 @@ proc ::wait_for_memory {gigabytes} {
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that was not touched. That net's wires are destroyed too and the route
-# runs again.
+# runs again. The error that the router throws carries only its code, so
+# the pins are read from the router's messages, which are teed into a
+# string while it runs.
 set attempt 1
 while {1} {
   wait_for_memory 24
-  if {![catch {log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt \
-      -verbose 1 {*}$route_args} message]} {
+  utl::teeStringBegin
+  set failed [catch {log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt \
+      -verbose 1 {*}$route_args} message]
+  set route_text [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
   if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
     error $message
   }
   set stuck {}
-  foreach word [regexp -all -inline {\S+} $message] {
-    set iterm [$block findITerm [string trim $word "(),."]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_text] {
+    # The router prints the name as the database holds it, escapes and all.
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: pin $pin of DRT-1231 not found"
+    }
+    if {[$iterm getNet] ne "NULL"} {
       lappend stuck [$iterm getNet]
     }
   }
   if {![llength $stuck]} {
     error $message
   }
-  utl::warn FLW 9509 "eco: DRT-1231 on [llength $stuck] nets, routed again"
-  destroy_wires $stuck
+  if {$attempt == 1} {
+    utl::warn FLW 9509 "eco: DRT-1231 on [llength $stuck] nets, routed again"
+    destroy_wires $stuck
+  } else {
+    # A second stop: every signal net loses its wires and keeps its guides.
+    set signal_nets [lsearch -all -inline -not -regexp [lmap net [$block getNets] {
+      expr {[$net getSigType] in {POWER GROUND} ? "supply" : $net}
+    }] {^supply$}]
+    utl::warn FLW 9510 "eco: DRT-1231 again, all [llength $signal_nets] signal nets routed again"
+    destroy_wires $signal_nets
+  }
   incr attempt
 }
 

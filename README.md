@@ -30,21 +30,25 @@ checks passed, 5 not applicable), `runs/runs.rst` section 2.10, and its
 figures are in `runs/signoff.csv`.
 
 Two of the project's own targets stay open in `signoff/pending`: placed
-timing before repair is -54.8 ps on one endpoint against a goal of
--44 ps, and the block has 88,528 standard cells, about 1.8 times the
-planned 50,000 even at the smallest phase width the specification allows.
-The project's own checks all pass on the final database. A later trial
-that folded the synchronous resets into the first CORDIC stage's selects
-placed at -74.0 ps (run `rst1`, `runs/runs.rst` section 2.11) and was
-dropped. A second copy of that stage's sign, with the window register's
-reset folded into its operands, placed at -47.9 ps on one endpoint and
-TNS -0.35 ns (run `sgn3`, section 2.14). After the tree, though, the
-fold put the reset port's test-mode path through the window subtract
-(-110 ps). The sign copy alone (run `sgn2`) read -37.9 ps after the
-tree, against -19.7 ps for run `full3`, on the window register's two gated
-clocks. Both RTL changes are kept in `runs/` as patches and are not part
-of the signed-off design. The hand-off views are now written without the constraints'
-driving cells (section 2.12).
+timing before repair of the signed-off design is -54.8 ps on one endpoint
+against a goal of -44 ps, and the block has 88,528 standard cells, about
+1.8 times the planned 50,000 even at the smallest phase width the
+specification allows. The project's own checks all pass on the final
+database.
+
+Run `full4` (`runs/runs.rst` section 2.15) meets the placed goal: +8.7 ps
+at SS with a TNS of 0, from three RTL changes. The cumulative sums are
+registered one edge earlier, so that the window subtract has only the sum
+RAM read as a late operand; the subtract is a prefix adder with its levels
+kept, since synthesis sees no macro arrival times and had mapped it as a
+ripple; and the first CORDIC stage's sign has a second copy (run `sgn2`).
+It routed with 0 violations, and the flow's final report read -23.5 ps
+before the ECO. Its ECO stopped twice on pins without access points
+(DRT-1231); the ECO now routes those nets, and then every net, again. Run
+`full4` is not signed off, and its change is kept as `runs/full4.patch`,
+outside the signed-off design. Earlier trials (runs `rst1`, `sgn2`,
+`sgn3`, sections 2.11 and 2.14) are kept as patches too. The hand-off
+views are written without the constraints' driving cells (section 2.12).
 
 ## Targets and results
 
@@ -60,7 +64,7 @@ latest measured figure and the run that gave it (`runs/runs.rst`; run
 | Bench lines, branches                    | 90%, 90%                 | 100%, 99.5%                                | signoff coverage                  |
 | Mutants caught                           | 85% of 30, 70% of 20     | 28 of 30, 20 of 20                         | signoff mutants, run `full3`      |
 | Main clock setup at SS, OCV 5%           | 889 ps, slack >= 0       | +9.1 ps, extracted                         | signoff, run `full3` after ECO    |
-| Placed timing before repair              | WNS no worse than -44 ps | **-54.8 ps** on 1 endpoint, TNS -0.94 ns   | run `full3`, `3_place.odb`        |
+| Placed timing before repair              | WNS no worse than -44 ps | **-54.8 ps** on 1 endpoint, TNS -0.94 ns; +8.7 ps in run `full4`, not signed off | run `full3`, `3_place.odb`; run `full4` |
 | Hold at SS and FF                        | slack >= 0               | +2.4 ps                                    | signoff, run `full3` after ECO    |
 | Port register skew                       | 5% of the period         | 33.6 ps (limit 44.45)                      | signoff, run `full3` after ECO    |
 | Static IR drop                           | 3% a rail                | 2.38% at the worse rail                    | signoff, run `full3` after ECO    |
