@@ -309,12 +309,17 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 # Detailed routing needs about as much memory as the full route did, so it
-# waits for room on a shared machine.
+# waits for room on a shared machine. The memory that this process already
+# holds counts as room, since a route that stopped keeps its own.
 proc ::wait_for_memory {gigabytes} {
   while {1} {
     set file [open /proc/meminfo]
     regexp {MemAvailable:\s+(\d+)} [read $file] -> available
     close $file
+    set file [open /proc/self/status]
+    regexp {VmRSS:\s+(\d+)} [read $file] -> resident
+    close $file
+    set available [expr {$available + $resident}]
     if {$available >= $gigabytes * 1024 * 1024} {
       return
     }
