@@ -46,6 +46,7 @@ full4     8             placement   85782  +9         0         .         .     
 full4     8             clock tree  .      +0.02      0         met       .         .            182.3 x 113.9
 full4     8             global rt.  89195  -28        -0.17     met       0         .            182.3 x 113.9
 full4     8             final       89195  -23        -0.04     +1 ps     0         0            182.3 x 113.9
+full4     8             ECO         .      .          .         .         0         1346         182.3 x 113.9
 ========  ============  ==========  =====  =========  ========  ========  ========  ===========  ==========
 
 Cells at synthesis are Yosys's count after ABC with the flow's speed
@@ -713,7 +714,23 @@ stopped route still held its own 26 GB of the machine's 47; the round was
 stopped, and the memory that the ECO itself holds now counts as free. On
 the third round the retry routed that net again, and the route stopped a
 second time on another untouched pin (``g_rotate_lane[9].u_phase.phase[4]``,
-pin SI). The ECO then destroys the wires of every signal net and routes
-them again from their guides. Until its sign-off passes, run full4's RTL
-and specification change is kept as ``runs/full4.patch`` and is not part
-of the signed-off design.
+pin SI). The ECO then destroyed the wires of all 86,995 signal nets and
+routed them again from their guides. That route fell from 23,781
+violations to 1,346 in five passes and stayed at 1,346 until its 64th
+pass: 937 metal spacing (most of them between clock tree nets,
+``clknet_*``, and the VDD and VSS rails on M1 and M2), 161 rechecks, 118
+end-of-line keep-outs, 109 shorts and 21 others (``7_eco_drc.rpt``),
+where the flow's own detailed route of the same database had ended with
+0. The clock nets carry the tree's non-default rule of double spacing,
+which may be why they no longer fit beside the rails when routed again
+from guides alone; that was not checked further. The round still ended
+with exit status 0 and wrote a GDS, so the ECO now stops when its detailed
+route leaves any violation. That check reads the route's report: it
+counted 1,346 on this round's report and 0 on the flow's
+``5_route_drc.rpt``, and a missing report stops it.
+
+Run full4 is therefore not signed off: three ECO rounds, the last of
+them 129 minutes long at eight threads, gave no clean route. Its RTL and specification change is
+kept as ``runs/full4.patch`` and is not part of the signed-off design.
+The next round should leave the clock nets' wires in place when it routes
+every net again, or move the cells whose scan pins had no access point.

@@ -374,6 +374,20 @@ while {1} {
   incr attempt
 }
 
+# A route that ends with violations stops the round here, since the
+# finish step would write a GDS from it without complaint.
+proc ::route_violations {report} {
+  set file [open $report]
+  set count [regexp -all {violation type:} [read $file]]
+  close $file
+  return $count
+}
+set violations [route_violations $::env(REPORTS_DIR)/7_eco_drc.rpt]
+if {$violations} {
+  error "eco: the detailed route left $violations violations ($::env(REPORTS_DIR)/7_eco_drc.rpt)"
+}
+utl::info FLW 9513 "eco: the detailed route left 0 violations"
+
 #==============================================================================
 # Fill and supplies
 #==============================================================================

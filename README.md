@@ -44,8 +44,9 @@ kept, since synthesis sees no macro arrival times and had mapped it as a
 ripple; and the first CORDIC stage's sign has a second copy (run `sgn2`).
 It routed with 0 violations, and the flow's final report read -23.5 ps
 before the ECO. Its ECO stopped twice on pins without access points
-(DRT-1231); the ECO now routes those nets, and then every net, again. Run
-`full4` is not signed off, and its change is kept as `runs/full4.patch`,
+(DRT-1231). The ECO then routed every signal net again, and that route
+ended with 1,346 violations, most of them clock nets against the rails. A
+route with violations now stops the ECO. Run `full4` is not signed off, and its change is kept as `runs/full4.patch`,
 outside the signed-off design. Earlier trials (runs `rst1`, `sgn2`,
 `sgn3`, sections 2.11 and 2.14) are kept as patches too. The hand-off
 views are written without the constraints' driving cells (section 2.12).
