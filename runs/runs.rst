@@ -46,15 +46,17 @@ full4     8             placement   85782  +9         0         .         .     
 full4     8             clock tree  .      +0.02      0         met       .         .            182.3 x 113.9
 full4     8             global rt.  89195  -28        -0.17     met       0         .            182.3 x 113.9
 full4     8             final       89195  -23        -0.04     +1 ps     0         0            182.3 x 113.9
-full4     8             ECO         .      .          .         .         0         1346         182.3 x 113.9
+full4     8             ECO 3       .      .          .         .         0         1346         182.3 x 113.9
+full4     8             ECO 4       .      -1         -0.001    -4 ps     0         0            182.3 x 113.9
 ========  ============  ==========  =====  =========  ========  ========  ========  ===========  ==========
 
 Cells at synthesis are Yosys's count after ABC with the flow's speed
 script, buffers included. Cells at placement are the standard cells of the
 detailed placement, taps and placement buffers included. Timing after the
-clock tree is propagated, and the final row of run full1 and the ECO row
-of run full3 are sign-off's reading with extracted parasitics; hold there
-is the worst over both corners and modes.
+clock tree is propagated, and the final row of run full1 and the ECO rows
+of runs full3 and full4 (rounds after the third) are sign-off's reading
+with extracted parasitics; hold there is the worst over all corners and
+modes. An ECO row's DRC is the violations left by the ECO's own route.
 
 2. Records
 ==========
@@ -729,8 +731,73 @@ route leaves any violation. That check reads the route's report: it
 counted 1,346 on this round's report and 0 on the flow's
 ``5_route_drc.rpt``, and a missing report stops it.
 
-Run full4 is therefore not signed off: three ECO rounds, the last of
-them 129 minutes long at eight threads, gave no clean route. Its RTL and specification change is
-kept as ``runs/full4.patch`` and is not part of the signed-off design.
-The next round should leave the clock nets' wires in place when it routes
-every net again, or move the cells whose scan pins had no access point.
+After the third round, the ECO routes the nets of the two pins that had
+stopped it again from the start (``ECO_REROUTE_PINS``), a stop on another
+pin routes that pin's net again up to three times, and an all-net route
+keeps the clock nets' wires. Record 2.16 gives the rounds that followed.
+2.16 ECO rounds on a clean route and sign-off (full4)
+-----------------------------------------------------
+
+Run full4 was built again from an empty build folder on a new machine
+(eight threads, pinned), and gave the same figures as before: +8.71 ps
+placed, and -23.49 ps with a TNS of -0.04 ns in the flow's final report.
+Synthesis to the final report took 110 minutes.
+
+The fourth ECO round started from that routed database. It found the port
+registers from -44.5 ps to +12.7 ps around the mean clock arrival at SS,
+256 of them more than 25 ps early, and buffered the early registers of 17
+leaf nets of the input tree, which left them from -21.1 ps to +10.7 ps. It
+read setup +39.8 ps and hold +10.3 ps at SS after its repairs, with 1,233
+new or resized cells and 3,017 nets routed again. The detailed route ended
+with 0 violations after five passes (4,716, 697, 612, 5 and 0 violations)
+in 35 minutes, with no DRT-1231 stop, and the round took 56 minutes.
+
+The whole sign-off run on that database was stopped once its slack and
+clocks checks had failed, so that the ECO could run again; 17 checks had
+passed by then, LVS, equivalence and the bench among them, and DRC,
+routing, power, IR drop, gate-level simulation, coverage, mutants and the
+project's faults had not finished.
+The three failures were these::
+
+  fail setup/func/SS: -0.001075 ns (at least 0), u_cordic.g_stage[2].g_vector.g_copy.x_copy$_DFF_P_/QN
+  to u_cordic.g_stage[3].g_vector.g_copy.x_copy$_DFF_P_/D; 1 of 11354 endpoints miss
+  fail hold/func/SS: -0.004447 ns (at least 0), u_tree.g_group[3].pair_x[27]$_SDFF_PP0_/QN
+  to in_data[213]$_SDFF_PP0_/SI; 1 of 11361 endpoints miss (TT -0.002191 ns; shift mode the same)
+  fail slew/func/TT: 77.322 ps (at most 60), in_data[244]$_SDFF_PP0_/CLK; 167 of 5418 pins over
+
+Each early leaf net had kept only one or two of its pins, so each BUFx2
+that the ECO added stood in series with the leaf and drove 4 to 20 port
+registers over up to 14 um, which the ECO timed without wire. The clock
+slew misses are on those registers, and the hold miss ends on the scan
+input of one of them. The setup miss launches from a CORDIC copy register
+whose gate hangs on the leaf that also clocks three register files
+(163 fF and 199 ps of slew at SS), so its clock arrives at 389 ps against
+248 ps at the capture; the ECO read that endpoint 41 ps better than
+sign-off, against about 29 ps in run full3. The fifth round therefore
+uses a BUFx4 for the port skew, with about half the drive resistance, and
+repairs setup to 55 ps and hold to 20 ps (``flow/scripts/eco.tcl``).
+
+The fifth round reached +34.1 ps of setup in its own reading, not the
+55 ps asked for, at ``u_cordic.g_stage[1].g_vector.x[20]``: the first
+sizing pass resized 1,564 cells (1,356 of them to a faster threshold), and
+the hold repair at 20 ps found 3,280 endpoints under the margin and
+inserted 3,872 buffers, against 377 and 709 in the fourth round. It
+changed 5,413 cells and routed 11,399 nets again.
+
+A sixth round was tried beside it in a build folder of its own and stopped
+before routing. It kept the margins of the fourth round and gave only the
+317 CORDIC stage registers' clock pins a setup uncertainty of 47 ps, and
+the 256 skewed port registers' clock pins a hold uncertainty of 23 ps, for
+its own session. A clock pin's uncertainty replaces the clock's for both
+checks, so the CORDIC registers' hold was repaired with no uncertainty and
+read +3.5 ps at FF once the values were taken off; and the CORDIC paths
+reached only +40.4 ps, as in the fourth round, since sizing had nothing
+more to give them. Its script was not kept.
+
+The fifth round's route stopped once on a pin without an access point
+that no earlier round had met (``g_rotate_lane[2].u_rotate.quadrature[7]``,
+pin D), and the retry routed that net again from the start. The round and
+its sign-off had not finished when this record was written, so run full4
+is not signed off. Its RTL, specification, Makefile and ECO script
+changes are kept as ``runs/full4.patch``, a diff against the signed-off
+design that ``git apply`` takes.

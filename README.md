@@ -36,18 +36,21 @@ against a goal of -44 ps, and the block has 88,528 standard cells, about
 specification allows. The project's own checks all pass on the final
 database.
 
-Run `full4` (`runs/runs.rst` section 2.15) meets the placed goal: +8.7 ps
-at SS with a TNS of 0, from three RTL changes. The cumulative sums are
-registered one edge earlier, so that the window subtract has only the sum
-RAM read as a late operand; the subtract is a prefix adder with its levels
-kept, since synthesis sees no macro arrival times and had mapped it as a
-ripple; and the first CORDIC stage's sign has a second copy (run `sgn2`).
-It routed with 0 violations, and the flow's final report read -23.5 ps
-before the ECO. Its ECO stopped twice on pins without access points
-(DRT-1231). The ECO then routed every signal net again, and that route
-ended with 1,346 violations, most of them clock nets against the rails. A
-route with violations now stops the ECO. Run `full4` is not signed off, and its change is kept as `runs/full4.patch`,
-outside the signed-off design. Earlier trials (runs `rst1`, `sgn2`,
+Run `full4` (`runs/runs.rst` sections 2.15 and 2.16) meets the placed
+goal: +8.7 ps at SS with a TNS of 0, from three RTL changes. The
+cumulative sums are registered one edge earlier, so that the window
+subtract has only the sum RAM read as a late operand; the subtract is a
+prefix adder with its levels kept, since synthesis sees no macro arrival
+times and had mapped it as a ripple; and the first CORDIC stage's sign has
+a second copy (run `sgn2`). It routed with 0 violations, and the flow's
+final report read -23.5 ps before the ECO. Its first three ECO rounds
+stopped on pins without access points (DRT-1231) or left 1,346
+violations; the fourth routed clean, and sign-off then read setup -1.1 ps,
+hold -4.4 ps and a clock slew of 77.3 ps on the port registers behind its
+skew buffers; the fifth, with stronger skew buffers and margins of 55 ps
+for setup and 20 ps for hold, had not finished its route and sign-off.
+Run `full4` is not signed off, and its change is kept as
+`runs/full4.patch`, outside the signed-off design. Earlier trials (runs `rst1`, `sgn2`,
 `sgn3`, sections 2.11 and 2.14) are kept as patches too. The hand-off
 views are written without the constraints' driving cells (section 2.12).
 
