@@ -48,6 +48,7 @@ full4     8             global rt.  89195  -28        -0.17     met       0     
 full4     8             final       89195  -23        -0.04     +1 ps     0         0            182.3 x 113.9
 full4     8             ECO 3       .      .          .         .         0         1346         182.3 x 113.9
 full4     8             ECO 4       .      -1         -0.001    -4 ps     0         0            182.3 x 113.9
+full4     8             ECO 5       .      .          .         .         0         2137         182.3 x 113.9
 ========  ============  ==========  =====  =========  ========  ========  ========  ===========  ==========
 
 Cells at synthesis are Yosys's count after ABC with the flow's speed
@@ -734,7 +735,8 @@ counted 1,346 on this round's report and 0 on the flow's
 After the third round, the ECO routes the nets of the two pins that had
 stopped it again from the start (``ECO_REROUTE_PINS``), a stop on another
 pin routes that pin's net again up to three times, and an all-net route
-keeps the clock nets' wires. Record 2.16 gives the rounds that followed.
+keeps the clock nets' wires (``flow/scripts/eco.tcl`` in
+``runs/full4.patch``). Record 2.16 gives the rounds that followed.
 2.16 ECO rounds on a clean route and sign-off (full4)
 -----------------------------------------------------
 
@@ -775,7 +777,8 @@ whose gate hangs on the leaf that also clocks three register files
 248 ps at the capture; the ECO read that endpoint 41 ps better than
 sign-off, against about 29 ps in run full3. The fifth round therefore
 uses a BUFx4 for the port skew, with about half the drive resistance, and
-repairs setup to 55 ps and hold to 20 ps (``flow/scripts/eco.tcl``).
+repairs setup to 55 ps and hold to 20 ps (its ``flow/scripts/eco.tcl`` is
+the one in ``runs/full4.patch``).
 
 The fifth round reached +34.1 ps of setup in its own reading, not the
 55 ps asked for, at ``u_cordic.g_stage[1].g_vector.x[20]``: the first
@@ -788,16 +791,31 @@ A sixth round was tried beside it in a build folder of its own and stopped
 before routing. It kept the margins of the fourth round and gave only the
 317 CORDIC stage registers' clock pins a setup uncertainty of 47 ps, and
 the 256 skewed port registers' clock pins a hold uncertainty of 23 ps, for
-its own session. A clock pin's uncertainty replaces the clock's for both
-checks, so the CORDIC registers' hold was repaired with no uncertainty and
-read +3.5 ps at FF once the values were taken off; and the CORDIC paths
+its own session. A clock pin's uncertainty appears to replace the clock's
+for both checks: the CORDIC registers' hold, repaired while they carried
+only a setup value, read +3.5 ps at FF once the values were taken off; and the CORDIC paths
 reached only +40.4 ps, as in the fourth round, since sizing had nothing
 more to give them. Its script was not kept.
 
-The fifth round's route stopped once on a pin without an access point
-that no earlier round had met (``g_rotate_lane[2].u_rotate.quadrature[7]``,
-pin D), and the retry routed that net again from the start. The round and
-its sign-off had not finished when this record was written, so run full4
-is not signed off. Its RTL, specification, Makefile and ECO script
-changes are kept as ``runs/full4.patch``, a diff against the signed-off
-design that ``git apply`` takes.
+The fifth round's route stopped twice on pins without an access point
+that no earlier round had met (``g_rotate_lane[2].u_rotate.quadrature[7]``
+and ``g_rotate_lane[22].u_rotate.code_q_cos[0]``, both pin D), and each
+retry routed that net again from the start. Each restart began from the
+stopped route's wires and with more violations than the one before
+(9,231, 10,435 and 11,365 after the first pass), and the third route
+stayed at 2,137 violations from its sixth pass to its last, the 65th: 989 metal
+spacing, 524 shorts (most of them on M2), 326 end-of-line keep-outs, 234
+rechecks and 64 others (``7_eco_drc.rpt``). The ECO then stopped, as it
+should, before writing a GDS. The round took 2 hours at eight threads, 43
+minutes of it in its last route.
+
+Run full4 is therefore not signed off. Its RTL, specification, Makefile
+and ECO script changes are kept as ``runs/full4.patch``, a diff against
+the signed-off design that ``git apply`` takes. The rounds show three
+things for the next one. A retry after DRT-1231 restarts on a damaged
+route, so the pins without access should be found before the route
+starts, and their cells moved. Sizing takes the CORDIC paths to about
++40 ps in the ECO's own reading and no further, which sign-off read as
+-1.1 ps; so either the changed nets get estimated wires in the ECO, or the
+flow has to leave the ECO less to do. And the skew buffers need a drive
+that keeps the port registers' clock slew under 60 ps at TT.

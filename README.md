@@ -48,7 +48,8 @@ stopped on pins without access points (DRT-1231) or left 1,346
 violations; the fourth routed clean, and sign-off then read setup -1.1 ps,
 hold -4.4 ps and a clock slew of 77.3 ps on the port registers behind its
 skew buffers; the fifth, with stronger skew buffers and margins of 55 ps
-for setup and 20 ps for hold, had not finished its route and sign-off.
+for setup and 20 ps for hold, stopped twice more on DRT-1231, and its last
+route ended with 2,137 violations.
 Run `full4` is not signed off, and its change is kept as
 `runs/full4.patch`, outside the signed-off design. Earlier trials (runs `rst1`, `sgn2`,
 `sgn3`, sections 2.11 and 2.14) are kept as patches too. The hand-off
