@@ -14,7 +14,8 @@ file macros; the chip carries eight instances.
 The picture is the routed design of run `full3` after its ECO
 (`runs/runs.rst`, sections 2.9 and 2.10), from the flow's final report,
 halved by `scripts/png_half.py`. The M8 and M9 power straps cover most of
-it; the register files sit along the west edge under the equalizer pins.
+it; the register files lie under them in the centre band, from a fifth
+to a half of the width from the west edge (specification, section 11).
 
 ## Status
 
