@@ -91,6 +91,17 @@ final: $(if $(RESUME),,route)
 # from 5_route.odb, so the ECO writes both.
 ECO_INPUT := 6_1_fill_pre_eco
 
+# Pins without an access point (DRT-1231) at which the ECO of run full4
+# stopped twice; their nets are routed again from the start.
+ECO_REROUTE_PINS ?= g_rotate_lane\[13\].u_phase.offset\[5\]$$_SDFF_PP0_/SE g_rotate_lane\[9\].u_phase.phase\[4\]$$_SDFF_PP0_/SI
+export ECO_REROUTE_PINS
+
+# Margins in ps. Resized nets are timed with their extracted wires, new
+# nets without wire, so a setup margin of 20 ps read +5.0 ps before the
+# route and +0.2 ps after it in run full4.
+ECO_SETUP_MARGIN := 20
+ECO_HOLD_MARGIN  := 10
+
 eco:
 	cd $(RESULTS) && md5sum 5_2_route.odb > $(ECO_INPUT).check && \
 	if cmp -s $(ECO_INPUT).check $(ECO_INPUT).source; then \
@@ -99,7 +110,9 @@ eco:
 	  cp 6_1_fill.odb $(ECO_INPUT).odb && cp 6_1_fill.sdc $(ECO_INPUT).sdc && \
 	  cp 6_final.spef $(ECO_INPUT).spef && mv $(ECO_INPUT).check $(ECO_INPUT).source; \
 	fi
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_INPUT=$(ECO_INPUT)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_NAME=7_eco \
+	  ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT='5_route 6_1_fill' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	RESULTS_DIR=$(RESULTS) openroad -no_init -exit flow/scripts/connect_fill.tcl > $(LOGS)/connect_fill_eco.log 2>&1
 	$(ORFS) do-finish do-gds
 	STAGE=final $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_final.log

@@ -11,6 +11,7 @@
     "rtl/cpr_sector.v",
     "rtl/cpr_vector.v",
     "rtl/cpr_tree.v",
+    "rtl/cpr_subtract.v",
     "rtl/cpr_window.v",
     "rtl/cpr_cordic.v",
     "rtl/cpr_unwrap.v",

@@ -24,7 +24,8 @@ Unit               Modules                                            Function
 =================  =================================================  ==========================================
 Sector decoder     ``cpr_sector`` (one a lane)                        6-bit angle sector by comparison
 Phase estimator    ``cpr_vector``, ``cpr_tree``, ``cpr_window``,      Fourth-power estimate over a sliding
-                   ``cpr_cordic``, ``cpr_unwrap``                     window of blocks
+                   ``cpr_subtract`` (in ``cpr_window``),              window of blocks
+                   ``cpr_cordic``, ``cpr_unwrap``
 Frequency loop     ``cpr_loop``, ``cpr_nco``, ``cpr_ramp``            PI filter, NCO and per-lane phase ramps
 Derotator          ``cpr_phase``, ``cpr_sincos``, ``cpr_rotate``      Sine and cosine, complex rotation,
                    (one set a lane)                                   rounding and saturation
@@ -62,7 +63,7 @@ Lane ramp r            8       phase, 2^-8 turn        NCO phase of the symbol, 
 Corrected angle q      6       phase, 2^-6 turn        Fourth power of the corrected angle
 Vector cx, cy          8       signed                  127 times cosine and sine
 Cycle sum X, Y         13      signed                  Sum of 32 lanes
-Block sum BX, BY       14      signed                  Sum of the two cycles of a block
+Block sum BX, BY       14      signed                  Sum of the two cycles of a block (not registered)
 Cumulative C           19      unsigned mod 2^19       Stored in the sum RAM
 Valid count N          8       unsigned mod 2^8        Cumulative count of valid cycles
 Window sum WX, WY      19      signed                  Difference of two cumulative sums
@@ -106,8 +107,8 @@ t + 1      Sector of each lane; symbol RAM write at address (t mod 64) when v(t)
 t + 2      Corrected fourth-power angle q of each lane
 t + 3      Lane vectors, masked by v(t), and the first tree level
 t + 5      Cycle sum X(t), Y(t) and valid v(t)
-2b + 7     Block sum BX, BY and block count n(b)
-2b + 8     Cumulative sums C(b) and sum RAM write; negated window sum and window count
+2b + 7     Cumulative sums C(b) and count CN(b), from C(b - 1) and both cycles of block b
+2b + 8     Sum RAM write of C(b); negated window sum and window count
 2b + 9     CORDIC pre-rotation and iterations 0 and 1
 2b + 10    CORDIC iterations 2 and 3 (and so on, two iterations an edge)
 2b + 14    CORDIC iterations 10 and 11
@@ -140,8 +141,8 @@ Lane-group ramps                             1        2
 Corrected angle q                            1        3
 Vector, tree, cycle sum                      3        6
 Wait for the block's second cycle            1        7
-Block sum                                    1        8
-Cumulative and window sum                    1        9
+Cumulative sums                              1        8
+Window sum                                   1        9
 CORDIC, six stages                           6        15
 Bias removal                                 1        16
 Unwrap                                       1        17
@@ -212,8 +213,10 @@ n(b) = v(2b) + v(2b+1).
 
 The cumulative sums are CX(b) = (CX(b-1) + BX(b)) mod 2^19, likewise CY,
 and CN(b) = (CN(b-1) + n(b)) mod 2^8, with every cumulative value of a block
-before 0 taken as zero. They are written to the sum RAM at address
-(b mod 32) at edge 2b + 8, in every block, idle or not.
+before 0 taken as zero. They are registered at edge 2b + 7, as C(b - 1)
+plus both cycle sums of block b in one add, so the block sum is never
+registered. They are written to the sum RAM at address (b mod 32) at edge
+2b + 8, in every block, idle or not.
 
 With W the window length in force for block b (section 5.5), the window
 sum is WX(b) = CX(b) - CX(b - W), read as a 19-bit signed value, likewise
@@ -748,4 +751,20 @@ Unit        Change                                Reason
 cpr_cordic  Stages 0 to 4 form each outcome of    Placed setup of -55.9 ps on
             the second iteration in one           CORDIC stages 1 and 4 before
             carry-propagate add (section 5.3)     repair, run full2
+cpr_cordic  A second copy of the first stage's    Placed setup of -54.8 ps on
+            sign, formed from the window          the first stage's selects,
+            register's sign copies, selects the   window_y[18] to x[1], before
+            second iteration's x and z            repair, run full3
+cpr_window  The cumulative sums are registered    Placed setup of -44.9 ps from
+            at edge 2b + 7 from both cycles of    the sum RAM read to
+            the block, in place of the block      window_x[18] before repair,
+            sum, so that the window subtract      run full3 (-72.9 ps in run
+            has only the RAM read as a late       sgn2)
+            operand (section 5.2)
+cpr_window  The window subtract is a prefix       Placed setup of -65.2 ps on
+            adder with its levels kept            the same path after the
+            (``cpr_subtract``), and the window    change above, run full4a:
+            count's test is an equality           synthesis had mapped the
+                                                  subtract as a ripple of 17
+                                                  levels behind the 240 ps read
 ==========  ====================================  ==============================

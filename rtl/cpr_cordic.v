@@ -184,6 +184,19 @@ wire [20:0] y_sum    = y_term_y + y_term_x + {19'd0, y_carry};
 
 assign first_y[20:0] = (rotate & y_zero) ? wide_x : y_sum;
 
+// A second copy of the sign of y1, formed from the copies of the two sign
+// bits, selects x and z in the second iteration, so that each copy of the
+// late sign drives about half of the stage's selects. Synthesis cannot
+// merge the two, since their inputs are different flops.
+wire [20:0] wide_x_copy   = {{3{window_x_sign}}, window_x[17:0]};
+wire [20:0] wide_y_copy   = {{3{window_y_sign}}, window_y[17:0]};
+wire        y_zero_copy   = ~(|{window_y_sign, window_y[17:0]});
+wire [20:0] y_term_y_copy = x_rotate ? ~wide_y_copy : wide_y_copy;
+wire [20:0] y_term_x_copy = x_y_sign ? wide_x_copy : ~wide_x_copy;
+wire [1:0]  y_carry_copy  = {1'b0, x_rotate} + {1'b0, ~x_y_sign};
+wire [20:0] y_sum_copy    = y_term_y_copy + y_term_x_copy + {19'd0, y_carry_copy};
+wire        first_sign    = (x_rotate & y_zero_copy) ? window_x_sign : y_sum_copy[20];
+
 // Iteration 1 follows in the same adds. Its operand (x1 >>> 1 or y1 >>> 1)
 // is taken as the shifted terms of iteration 0 plus the carry out of their
 // low bits, so each outcome is four words and at most four units. The units
@@ -251,10 +264,17 @@ generate
         wire [20:0] y_first = first_y[21 * stage +: 21];
         wire [13:0] z_first = first_z[14 * stage +: 14];
         wire [20:0] down    = {21{y_first[20]}};
+        wire [20:0] x_down_select;
+
+        if (stage == 0) begin : g_sign_copy
+            assign x_down_select = {21{first_sign}};
+        end else begin : g_sign_shared
+            assign x_down_select = down;
+        end
 
         wire [13:0] z_up;
         wire [13:0] z_down;
-        wire [13:0] z_next = (z_down & down[13:0]) | (z_up & ~down[13:0]);
+        wire [13:0] z_next = (z_down & x_down_select[13:0]) | (z_up & ~x_down_select[13:0]);
 
         if (stage == 0 || stage == 5) begin : g_z_split
             assign z_up   = z_first + step_angle(SHIFT);
@@ -334,7 +354,7 @@ generate
                 assign y_up   = y_up_sum[20:0] + y_up_sum[41:21] + 21'd1;
             end
 
-            wire [20:0] x_next = (x_down & down) | (x_up & ~down);
+            wire [20:0] x_next = (x_down & x_down_select) | (x_up & ~x_down_select);
             wire [20:0] y_next = (y_down & down) | (y_up & ~down);
 
             reg [20:0] x;

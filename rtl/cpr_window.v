@@ -44,7 +44,7 @@ cpr_clock_gate u_odd_gate (
 );
 
 // =============================================================================
-// Block sum
+// First cycle of each block
 // =============================================================================
 
 // The tree stages hold their last value while idle, so an idle cycle's sum is
@@ -55,9 +55,9 @@ wire [12:0] masked_y = cycle_valid ? cycle_y : 13'd0;
 reg [12:0] first_x;
 reg [12:0] first_y;
 reg        first_valid;
-reg [13:0] block_x;
-reg [13:0] block_y;
-reg [1:0]  block_count;
+reg [18:0] total_x;
+reg [18:0] total_y;
+reg [7:0]  total_count;
 
 // First cycle, edge 2b + 6
 always @(posedge even_clk) begin
@@ -72,30 +72,30 @@ always @(posedge even_clk) begin
     end
 end
 
-// Both cycles, edge 2b + 7
-always @(posedge odd_clk) begin
-    if (rst) begin
-        block_x     <= 14'd0;
-        block_y     <= 14'd0;
-        block_count <= 2'd0;
-    end else begin
-        block_x     <= {first_x[12], first_x} + {masked_x[12], masked_x};
-        block_y     <= {first_y[12], first_y} + {masked_y[12], masked_y};
-        block_count <= {1'b0, first_valid} + {1'b0, cycle_valid};
-    end
-end
-
 // =============================================================================
 // Cumulative sums and the sum RAM
 // =============================================================================
 
-reg [18:0] cumulative_x;
-reg [18:0] cumulative_y;
-reg [7:0]  cumulative_count;
+// The cumulative sums take both cycles of block b at edge 2b + 7, one edge
+// ahead of the sum RAM read's use, so that the window subtract has only the
+// read as its late operand. They wrap at 19 and 8 bits.
+wire [18:0] first_x_wide  = {{6{first_x[12]}}, first_x};
+wire [18:0] first_y_wide  = {{6{first_y[12]}}, first_y};
+wire [18:0] masked_x_wide = {{6{masked_x[12]}}, masked_x};
+wire [18:0] masked_y_wide = {{6{masked_y[12]}}, masked_y};
 
-wire [18:0] total_x     = cumulative_x + {{5{block_x[13]}}, block_x};
-wire [18:0] total_y     = cumulative_y + {{5{block_y[13]}}, block_y};
-wire [7:0]  total_count = cumulative_count + {6'd0, block_count};
+// Both cycles, edge 2b + 7
+always @(posedge odd_clk) begin
+    if (rst) begin
+        total_x     <= 19'd0;
+        total_y     <= 19'd0;
+        total_count <= 8'd0;
+    end else begin
+        total_x     <= total_x + first_x_wide + masked_x_wide;
+        total_y     <= total_y + first_y_wide + masked_y_wide;
+        total_count <= total_count + {7'd0, first_valid} + {7'd0, cycle_valid};
+    end
+end
 
 // Written at edge 2b + 8, read for block b - W at edge 2b + 7
 wire [4:0]  write_address = block_index - 5'd4;
@@ -123,13 +123,31 @@ wire        before_start = age < window_end;
 wire [18:0] oldest_x     = before_start ? 19'd0 : stored[18:0];
 wire [18:0] oldest_y     = before_start ? 19'd0 : stored[37:19];
 wire [7:0]  oldest_count = before_start ? 8'd0 : stored[45:38];
-wire [7:0]  window_count = total_count - oldest_count;
+
+// The window count, modulo 2^8, is zero exactly when the two counts agree.
+wire        window_empty = total_count == oldest_count;
 
 // The register takes the oldest sum less the newest, the negated window sum
 // that the CORDIC starts from. A window sum is at most 21 x 64 x 127 in size,
 // so its negation always fits the 19 bits.
-wire [18:0] negated_x = oldest_x - total_x;
-wire [18:0] negated_y = oldest_y - total_y;
+wire [18:0] negated_x;
+wire [18:0] negated_y;
+
+cpr_subtract #(
+    .WIDTH (19)
+) u_subtract_x (
+    .minuend    (oldest_x),
+    .subtrahend (total_x),
+    .difference (negated_x)
+);
+
+cpr_subtract #(
+    .WIDTH (19)
+) u_subtract_y (
+    .minuend    (oldest_y),
+    .subtrahend (total_y),
+    .difference (negated_y)
+);
 
 // Each sign bit has a copy, so that the CORDIC selects of its x and its y
 // operands hang on different flops. Synthesis would merge them back.
@@ -162,19 +180,13 @@ wire [4:0] length_less_one = window_length - 5'd1;
 
 always @(posedge even_clk) begin
     if (rst) begin
-        cumulative_x     <= 19'd0;
-        cumulative_y     <= 19'd0;
-        cumulative_count <= 8'd0;
         window_valid     <= 1'b0;
         window_hold      <= 1'b0;
         centre_offset    <= 4'd0;
         hold_count       <= 5'd0;
         previous_length  <= 5'd21;
     end else begin
-        cumulative_x     <= total_x;
-        cumulative_y     <= total_y;
-        cumulative_count <= total_count;
-        window_valid     <= window_count != 8'd0;
+        window_valid     <= ~window_empty;
         window_hold      <= started & (hold_next != 5'd0);
         centre_offset    <= length_less_one[4:1];
         if (started) begin

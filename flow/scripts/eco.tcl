@@ -1,10 +1,19 @@
 #==============================================================================
 # eco.tcl  Port skew and setup repair on the routed database
 #==============================================================================
+#
+# ECO_INPUT names the stem read (database and SPEF), ECO_OUTPUT the stems
+# written, ECO_NAME the stem of its reports, and ECO_SETUP_MARGIN and
+# ECO_HOLD_MARGIN the margins in ps. After its route the ECO extracts the
+# layout and times it again, as sign-off does.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
 set input   $results/$::env(ECO_INPUT)
+set outputs $::env(ECO_OUTPUT)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+set drc_report   $::env(REPORTS_DIR)/$::env(ECO_NAME)_drc.rpt
 
 #==============================================================================
 # Views, database and parasitics
@@ -19,8 +28,24 @@ source $::env(FLOW_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 
 # The kit has one set of extraction rules, so both corners read one SPEF
-foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $input.spef
+proc ::read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $spef
+  }
+}
+read_parasitics $input.spef
+
+# A net whose cell is resized loses its extracted parasitics and is timed
+# without wire (EST-0027). Read again, the SPEF gives such a net back its
+# wire, whose shape a resize keeps. In run full4 this turned +11.2 ps after
+# sizing into -9.6 ps on u_cordic.g_stage[1].g_vector.x[20], and +35.8 ps
+# into +2.7 ps on u_cordic.g_stage[3].g_vector.g_copy.x_copy. Nets that a
+# buffer split or made stay without wire until the extraction after the
+# route. The SPEF's names for pins that left a net are not errors here.
+proc ::reannotate {} {
+  suppress_message STA 1651
+  read_parasitics $::input.spef
+  unsuppress_message STA 1651
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
@@ -111,8 +136,11 @@ foreach net [$block getNets] {
 
 # The margin leaves 20 ps of the specification's 44.45 ps for the new
 # extraction and for the mean moving with the repairs.
+# A BUFx2 drove up to 20 of an input leaf's port registers in run full4,
+# whose clock slew then read 77.3 ps at TT against the specification's
+# 60 ps; a BUFx4 has about half its drive resistance.
 set skew_margin 25.0
-set skew_buffer BUFx2_ASAP7_75t_R
+set skew_buffer BUFx4_ASAP7_75t_R
 
 set early {}
 foreach entry [clock_offsets $port_registers slow] {
@@ -170,13 +198,15 @@ report_offsets skewed $port_registers
 #==============================================================================
 
 # Sizing and threshold swaps go first, so that buffers are added only where
-# they are not enough. A changed net loses its extracted parasitics and is
-# timed without wire (EST-0027), which reads optimistic: a round with a
-# margin of 15 ps read +8.4 ps here and -21.0 ps at sign-off. Setup is
-# therefore repaired to a margin of 40 ps.
-set setup_margin 40
-log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
-  -skip_buffering -skip_gate_cloning -verbose
+# they are not enough. Each repair is followed by a fresh reading of the
+# SPEF (see reannotate), since without it a round with a margin of 40 ps
+# read +39.8 ps here and -1.1 ps at sign-off (run full4).
+for {set round 0} {$round < 2} {incr round} {
+  log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -verbose
+  reannotate
+  report_slack sized
+}
 
 # Sizing leaves the deepest CORDIC paths short. The capture registers of
 # paths still inside the margin get a later clock, one buffer on their leaf
@@ -223,8 +253,17 @@ dict for {leaf pins} $delayed {
 }
 report_slack useful
 
-log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+for {set round 0} {$round < 2} {incr round} {
+  log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  reannotate
+  report_slack buffered
+}
+# Hold read +10.3 ps here and -4.4 ps at sign-off in run full4, on a scan
+# input behind a port register's skew buffer, whose new clock net had no
+# wire here. Sizing now reads its nets' extraction again, and the margin
+# stays at the flow's 10 ps.
+log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+reannotate
 log_cmd repair_design -verbose
 
 report_slack repaired
@@ -295,6 +334,19 @@ proc ::destroy_wires {nets} {
   }
 }
 
+# Pins that stopped an earlier round with DRT-1231 (ECO_REROUTE_PINS, names
+# as the router printed them) have their nets routed again from the start.
+foreach pin [split [string trim [expr {[info exists ::env(ECO_REROUTE_PINS)] ? $::env(ECO_REROUTE_PINS) : ""}]]] {
+  if {$pin eq ""} {
+    continue
+  }
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: pin $pin of ECO_REROUTE_PINS not found"
+  }
+  dict set rerouted [[$iterm getNet] getName] [$iterm getNet]
+}
+
 destroy_wires [dict values $rerouted]
 utl::info FLW 9507 "eco: [dict size $rerouted] nets routed again"
 
@@ -330,20 +382,22 @@ proc ::wait_for_memory {gigabytes} {
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that was not touched. That net's wires are destroyed too and the route
-# runs again. The error that the router throws carries only its code, so
+# runs again, up to three times, since each stop in run full4 named a new
+# pin. The error that the router throws carries only its code, so
 # the pins are read from the router's messages, which are teed into a
 # string while it runs.
+# An ECO that changed nothing keeps its route.
 set attempt 1
-while {1} {
+while {[dict size $rerouted]} {
   wait_for_memory 24
   utl::teeStringBegin
-  set failed [catch {log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt \
+  set failed [catch {log_cmd detailed_route -output_drc $::drc_report \
       -verbose 1 {*}$route_args} message]
   set route_text [utl::teeStringEnd]
   if {!$failed} {
     break
   }
-  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+  if {$attempt >= 5 || ![string match *DRT-1231* $message]} {
     error $message
   }
   set stuck {}
@@ -360,13 +414,15 @@ while {1} {
   if {![llength $stuck]} {
     error $message
   }
-  if {$attempt == 1} {
+  if {$attempt <= 3} {
     utl::warn FLW 9509 "eco: DRT-1231 on [llength $stuck] nets, routed again"
     destroy_wires $stuck
   } else {
-    # A second stop: every signal net loses its wires and keeps its guides.
+    # A fourth stop: every signal net loses its wires and keeps its guides.
+    # Clock nets keep their wires, since routed again from guides alone
+    # they broke the spacing to the rails (run full4).
     set signal_nets [lsearch -all -inline -not -regexp [lmap net [$block getNets] {
-      expr {[$net getSigType] in {POWER GROUND} ? "supply" : $net}
+      expr {[$net getSigType] in {POWER GROUND CLOCK} ? "supply" : $net}
     }] {^supply$}]
     utl::warn FLW 9510 "eco: DRT-1231 again, all [llength $signal_nets] signal nets routed again"
     destroy_wires $signal_nets
@@ -382,11 +438,13 @@ proc ::route_violations {report} {
   close $file
   return $count
 }
-set violations [route_violations $::env(REPORTS_DIR)/7_eco_drc.rpt]
-if {$violations} {
-  error "eco: the detailed route left $violations violations ($::env(REPORTS_DIR)/7_eco_drc.rpt)"
+if {[dict size $rerouted]} {
+  set violations [route_violations $::drc_report]
+  if {$violations} {
+    error "eco: the detailed route left $violations violations ($::drc_report)"
+  }
+  utl::info FLW 9513 "eco: the detailed route left 0 violations"
 }
-utl::info FLW 9513 "eco: the detailed route left 0 violations"
 
 #==============================================================================
 # Fill and supplies
@@ -403,7 +461,25 @@ global_connect
 
 # The stock finish step copies 5_route.odb to 6_1_fill.odb, so both are
 # written.
-foreach stem {5_route 6_1_fill} {
+foreach stem $outputs {
   write_db $results/$stem.odb
   write_sdc -no_timestamp $results/$stem.sdc
 }
+
+#==============================================================================
+# Extraction
+#==============================================================================
+
+# The route is extracted as the final report does, and timed again. The
+# extraction reorders the database's wires, and a database written after it
+# lost wire extensions in run full4 (22,342 minimum-area and 16,622 via
+# enclosure misses at sign-off, where the router had left 0), so it comes
+# after the results are written.
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(REPORTS_DIR)/$::env(ECO_NAME).spef
+log_cmd write_spef $spef
+file delete $::env(DESIGN_NAME).totCap
+read_parasitics $spef
+report_slack routed
+report_offsets routed $port_registers
