@@ -80,25 +80,30 @@ two clocks are asynchronous. In scan shift both run at 10 ns, with
 ``test_mode`` and ``scan_en`` at 1.
 
 The port budgets count from the mean clock arrival at the port registers,
-297 ps after ``clk`` at SS in the final database. Setup inside the macro
-has 9.1 ps to spare at SS and hold 2.4 ps, both read by the sign-off
-command on the extracted layout. The hold margin is thin, so paths across
-the macro's edge need flat timing with the chip's clock tree at both
-corners.
+about 293 ps after ``clk`` at SS in the final database (the sign-off
+command's reference register, ``in_data[145]``, at 292.6 ps). Setup inside
+the macro has 0.2 ps to spare at SS and hold 8.2 ps at FF, both read by
+the sign-off command on the extracted layout (run full4 after its ECO). The
+setup margin is thin, so the block's clock must reach it with the
+uncertainty of the specification and no more.
 
-The sign-off hold reports of run full3 list the ten thinnest paths at
-each corner, and the two thinnest at every corner touch the input
-registers ``in_data[78]`` and ``in_data[74]``. The clock of ``in_data[78]``
-passes two buffers that the ECO added to bring the port skew within its
-limit.
+The sign-off hold reports of run full4 list the ten thinnest paths at
+each corner. None of them crosses the macro's edge: all run between the
+block's own registers, in the estimator, the window, the NCO, the loop and
+the ring.
+The following table gives the thinnest of them at FF and the thinnest
+paths from the equalizer ports and to the FEC ports, from the same run's
+per-endpoint slacks.
 
-=======================================================  =======  ======  ======
-Path                                                     SS       TT      FF
-=======================================================  =======  ======  ======
-Scan data ``u_window.window_x[3]`` into ``in_data[78]``  2.4 ps   6.0 ps  6.1 ps
-Port ``eq_data[78]`` into ``in_data[78]``                6.5 ps   5.4 ps  5.1 ps
-``in_data[74]`` into ``u_window.window_y[1]``            14.7 ps  7.3 ps  3.3 ps
-=======================================================  =======  ======  ======
+=========================================================================  =======  =======  =======
+Path                                                                       SS       TT       FF
+=========================================================================  =======  =======  =======
+Scan data ``g_estimate_lane[30].u_vector.angle[0]`` into ``in_data[227]``  23.8 ps  13.5 ps  8.2 ps
+Port ``eq_data[92]`` into ``in_data[92]``                                  36.4 ps  22.1 ps  12.0 ps
+``g_rotate_lane[27].u_rotate.result[11]`` to port ``fec_data[335]``        70.0 ps  46.0 ps  31.8 ps
+``g_rotate_lane[4].u_rotate.result[4]`` to port ``fec_data[52]``           71.5 ps  46.5 ps  31.7 ps
+=========================================================================  =======  =======  =======
 
-Only the second row crosses the macro's edge. A chip-level check should
-read the hold of ``eq_data[78]`` in flat timing at every corner.
+The port paths keep at least 12.0 ps of hold at every corner; a chip-level
+check should still read the hold of the ``eq_data`` inputs in flat timing
+with the chip's clock tree at every corner.

@@ -368,6 +368,8 @@ On the first routed database the scan fault gave 683 mismatches on chain 3
 and the reset fault left ``fec_valid`` unknown in all 450 samples. On the
 ECO database of run full3 the three release orders caught the reset fault
 in all 450, 562 and 562 samples, and an unknown ``+order`` fails the run.
+On the ECO database of run full4 the sign-off command's ``faults`` check
+planted all eight and each turned its check from pass to fail.
 The
 power fault, run on the database after clock tree synthesis, gave idle
 power at 85% of full load. Two scan inputs exchanged between chains 1 and

@@ -11,78 +11,75 @@ file macros; the chip carries eight instances.
 
 ![Routed layout](runs/outwash_cpr_routed.png)
 
-The picture is the routed design of run `full3` after its ECO
-(`runs/runs.rst`, sections 2.9 and 2.10), from the flow's final report,
+The picture is the routed design of run `full4` after its ECO
+(`runs/runs.rst`, sections 2.15 to 2.17), from the flow's final report,
 halved by `scripts/png_half.py`. The M8 and M9 power straps cover most of
 it; the register files lie under them in the centre band, from a fifth
 to a half of the width from the west edge (specification, section 11).
 
 ## Status
 
-Run `full3` took the RTL of commit `e36447a` (the CORDIC change after the
-freeze, specification section 13) from an empty build folder through the
-flow, then `make eco` and the whole sign-off run. Every check of the
-`signoff` command passed on that database: DRC, LVS, equivalence, the
-netlist against the RTL, gate-level simulation, crossings, setup (+9.1 ps
-at SS), hold (+2.4 ps), port skew (33.6 ps against 44.45 ps), electrical
-rules, static IR drop, power, coverage, mutants and the project's own
-checks under `faults`. The sign-off run ended in **SIGNOFF PASS** (29
-checks passed, 5 not applicable), `runs/runs.rst` section 2.10, and its
-figures are in `runs/signoff.csv`.
+Run `full4` took the RTL of the changes after the freeze (specification,
+section 13) from an empty build folder through the flow, then `make eco`
+and the whole sign-off run. The cumulative sums are registered one edge
+earlier, so that the window subtract has only the sum RAM read as a late
+operand; the subtract is a prefix adder with its levels kept; and the
+first CORDIC stage's sign has a second copy. Every check of the `signoff`
+command passed on the final database: DRC, LVS, equivalence, the netlist
+against the RTL, gate-level simulation, crossings, setup (+0.2 ps at SS),
+hold (+8.2 ps, at FF), port skew (21.5 ps against 44.45 ps), clock slew
+(54.2 ps against 60 ps at TT), electrical rules, static IR drop, power,
+coverage, mutants and the project's own checks under `faults`. The
+sign-off run ended in **SIGNOFF PASS** (29 checks passed, 5 not
+applicable), `runs/runs.rst` section 2.17, and its figures are in
+`runs/signoff.csv`. It replaces run `full3` (sections 2.9 and 2.10), the
+design signed off before.
 
-Two of the project's own targets stay open in `signoff/pending`: placed
-timing before repair of the signed-off design is -54.8 ps on one endpoint
-against a goal of -44 ps, and the block has 88,528 standard cells, about
-1.8 times the planned 50,000 even at the smallest phase width the
-specification allows. The project's own checks all pass on the final
-database.
+Placed timing before repair is +8.7 ps at SS with a TNS of 0, against a
+goal of -44 ps (section 2.15; run `full3` had -54.8 ps). One of the
+project's own targets stays open in `signoff/pending`: the block has
+89,988 standard cells, about 1.8 times the planned 50,000 even at the
+smallest phase width the specification allows. The project's own checks
+all pass on the final database.
 
-Run `full4` (`runs/runs.rst` sections 2.15 and 2.16) meets the placed
-goal: +8.7 ps at SS with a TNS of 0, from three RTL changes. The
-cumulative sums are registered one edge earlier, so that the window
-subtract has only the sum RAM read as a late operand; the subtract is a
-prefix adder with its levels kept, since synthesis sees no macro arrival
-times and had mapped it as a ripple; and the first CORDIC stage's sign has
-a second copy (run `sgn2`). It routed with 0 violations, and the flow's
-final report read -23.5 ps before the ECO. Its first three ECO rounds
-stopped on pins without access points (DRT-1231) or left 1,346
-violations; the fourth routed clean, and sign-off then read setup -1.1 ps,
-hold -4.4 ps and a clock slew of 77.3 ps on the port registers behind its
-skew buffers; the fifth, with stronger skew buffers and margins of 55 ps
-for setup and 20 ps for hold, stopped twice more on DRT-1231, and its last
-route ended with 2,137 violations.
-Run `full4` is not signed off, and its change is kept as
-`runs/full4.patch`, outside the signed-off design. Earlier trials (runs `rst1`, `sgn2`,
-`sgn3`, sections 2.11 and 2.14) are kept as patches too. The hand-off
-views are written without the constraints' driving cells (section 2.12).
+The setup margin is thin: +0.2 ps at SS. The ECO took eight rounds on run
+`full4` (sections 2.15 to 2.17). The early ones stopped on pins without
+access points (DRT-1231), left route violations, or read setup up to
+41 ps better than sign-off, because the resizer times a resized cell's
+nets without wire. The ECO now reads the extracted parasitics again after
+each repair, extracts its own route and times it, and writes its database
+before that extraction, which reorders the wires. Earlier trials (runs
+`rst1`, `sgn2`, `sgn3`, sections 2.11 and 2.14) are kept as patches. The
+hand-off views are written without the constraints' driving cells
+(section 2.12).
 
 ## Targets and results
 
 The following table compares each target of the specification with the
 latest measured figure and the run that gave it (`runs/runs.rst`; run
-`full3` is sections 2.9 and 2.10).
+`full4` is sections 2.15 to 2.17).
 
 | Target                                   | Limit                    | Measured                                   | Run                               |
 |------------------------------------------|--------------------------|--------------------------------------------|-----------------------------------|
 | Throughput                               | 32 symbols a cycle       | 32                                         | signoff bench, `workload`         |
 | Input-to-output latency                  | at most 44, same in every run | 44 in all twelve runs                 | signoff bench and goals           |
 | Frequency loop latency                   | at most 24 cycles        | 21 (22 in the budget table's count)        | `make check-loop-latency`         |
-| Bench lines, branches                    | 90%, 90%                 | 100%, 99.5%                                | signoff coverage                  |
-| Mutants caught                           | 85% of 30, 70% of 20     | 28 of 30, 20 of 20                         | signoff mutants, run `full3`      |
-| Main clock setup at SS, OCV 5%           | 889 ps, slack >= 0       | +9.1 ps, extracted                         | signoff, run `full3` after ECO    |
-| Placed timing before repair              | WNS no worse than -44 ps | **-54.8 ps** on 1 endpoint, TNS -0.94 ns; +8.7 ps in run `full4`, not signed off | run `full3`, `3_place.odb`; run `full4` |
-| Hold at SS and FF                        | slack >= 0               | +2.4 ps                                    | signoff, run `full3` after ECO    |
-| Port register skew                       | 5% of the period         | 33.6 ps (limit 44.45)                      | signoff, run `full3` after ECO    |
-| Static IR drop                           | 3% a rail                | 2.38% at the worse rail                    | signoff, run `full3` after ECO    |
-| DRC, LVS                                 | clean                    | pass, pass                                 | signoff, run `full3` after ECO    |
-| Standard cells                           | about 50,000             | **88,528** after routing and ECO          | run `full3` after ECO             |
-| Starting utilization, outline            | 53%, 1.6:1               | 55.1% in the frozen core of 182.3 x 113.9 um | run `full3`, floorplan          |
-| Clock-gated flops                        | at least 90%             | 95.6%                                      | `make check-netlist`, run `full3` |
-| SLVT share                               | at most 32%              | 15.3% of standard cells                    | `make check-netlist`, run `full3` |
-| Idle standard-cell power                 | at most 15% of full load | 6.9% (3.37 of 48.70 mW, typical)           | `make power-ratios`, run `full3`  |
-| Half-load standard-cell power            | at most 65% of full load | 57.4% (27.96 mW)                           | `make power-ratios`, run `full3`  |
-| Scan chains                              | 17, synchronisers out    | 17 chains of 98 to 334 flops, flush and pattern pass | `make scan-sim`, run `full3` |
-| Control outputs after reset              | known                    | known in 450 + 562 + 562 samples, 3 release orders | `make reset-sim`, run `full3`     |
+| Bench lines, branches                    | 90%, 90%                 | 100%, 99.6% (226 of 227)                   | signoff coverage, run `full4`     |
+| Mutants caught                           | 85% of 30, 70% of 20     | 28 of 30, 20 of 20                         | signoff mutants, run `full4`      |
+| Main clock setup at SS, OCV 5%           | 889 ps, slack >= 0       | +0.2 ps, extracted                         | signoff, run `full4` after ECO    |
+| Placed timing before repair              | WNS no worse than -44 ps | +8.7 ps, TNS 0                             | run `full4`, `3_place.odb`        |
+| Hold at SS and FF                        | slack >= 0               | +8.2 ps (at FF)                            | signoff, run `full4` after ECO    |
+| Port register skew                       | 5% of the period         | 21.5 ps (limit 44.45)                      | signoff, run `full4` after ECO    |
+| Static IR drop                           | 3% a rail                | 2.38% at the worse rail                    | signoff, run `full4` after ECO    |
+| DRC, LVS                                 | clean                    | pass, pass                                 | signoff, run `full4` after ECO    |
+| Standard cells                           | about 50,000             | **89,988** after routing and ECO           | run `full4` after ECO             |
+| Starting utilization, outline            | 53%, 1.6:1               | 55.5% in the frozen core of 182.3 x 113.9 um | run `full4`, floorplan            |
+| Clock-gated flops                        | at least 90%             | 95.6%                                      | `make check-netlist`, run `full4` |
+| SLVT share                               | at most 32%              | 17.4% of standard cells                    | `make check-netlist`, run `full4` |
+| Idle standard-cell power                 | at most 15% of full load | 7.1% (3.48 of 49.25 mW, typical)           | `make power-ratios`, run `full4`  |
+| Half-load standard-cell power            | at most 65% of full load | 57.6% (28.36 mW)                           | `make power-ratios`, run `full4`  |
+| Scan chains                              | 17, synchronisers out    | 17 chains of 98 to 332 flops, flush and pattern pass | `make scan-sim`, run `full4`      |
+| Control outputs after reset              | known                    | known in 450 + 562 + 562 samples, 3 release orders | `make reset-sim`, run `full4`     |
 
 Register file power (10 mW at full load) and the IR drop rest on the
 register files' planning figures (2.0 and 1.0 mW) and typical-only view,
@@ -101,7 +98,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make bench`         | `signoff` on lock, design and bench                                    |
 | `make place`         | Synthesis, floorplan and placement with timing                         |
 | `make cts`, `route`, `final` | Later stages of the flow; `RESUME=1` starts a stage from the saved database of the one before |
-| `make eco`           | Port-skew and setup ECO on the routed database (`flow/scripts/eco.tcl`), then the finish and GDS steps |
+| `make eco`           | Port-skew, setup and hold ECO on the routed database (`flow/scripts/eco.tcl`), its extraction and timing, then the finish and GDS steps |
 | `make check-netlist`, `check-layout`, `check-loop-latency` | The project's target checks on the final database and the RTL |
 | `make scan-sim`, `reset-sim`, `power-ratios` | The project's gate-level checks on the final database (scan shift, outputs after reset, idle and half-load power) |
 | `make views`         | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/views`            |
