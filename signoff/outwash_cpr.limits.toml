@@ -76,3 +76,9 @@ max    = 44
 figure = "latency_spread_cycles"
 value  = "bench_max_latency_cycles - bench_min_latency_cycles"
 max    = 0
+
+# Frozen outline at RTL freeze: die 186.624 x 118.260 um (core 182.304 x
+# 113.940 um, 1.6:1, sized at 53% starting utilization with the macros counted)
+[[goal]]
+figure = "die_area_um2"
+max    = 22070.2
