@@ -28,7 +28,8 @@ CHECK = FLOW_SDC=$(CURDIR)/flow/constraints/outwash_cpr.sdc RESULTS_DIR=$(RESULT
 
 .PHONY: cases bench synth floorplan place cts route final eco views signoff \
         ci-place early check-floorplan check-layout check-netlist check-loop-latency \
-        project-checks clean-flow test picture scan-sim reset-sim power-ratios
+        project-checks clean-flow test picture scan-sim reset-sim power-ratios \
+        $(addprefix stage-,$(STAGES))
 
 #==============================================================================
 # Model and bench
@@ -44,45 +45,102 @@ bench:
 # Flow stages
 #==============================================================================
 
-# RESUME=1 runs a stage from the saved database of the stage before, and
-# leaves the earlier stages as they are even where their inputs are newer.
-STEP = $(if $(RESUME),do-)
+# Every stage, the ECO and the views run in this order, each from the saved
+# database of the one before. A stage runs again only when the sha256 of its
+# inputs differs from the one stored when it last passed (scripts/stage.sh):
+# its recipe, the files listed for it, the variables below and the stamp of
+# the stage before, whose first link also holds the tools' versions and the
+# flow's own scripts. File dates are never used. make stage-NAME runs one
+# stage unconditionally and leaves its stamp as it was.
+STAGES := synth floorplan place cts route final eco views
+STAMPS  = $(RESULTS)/stamps
+
+RTL_SOURCES := $(filter-out rtl/models/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+FLOW_HOOKS  := $(filter-out flow/scripts/eco.tcl flow/scripts/write_views.tcl,$(wildcard flow/scripts/*.tcl))
+FLOW_VARS    = VARIANT=$(VARIANT) PHASE_BITS=$(PHASE_BITS) CORES=$(CORES) DONT_USE=$(DONT_USE) \
+  FLOW_HOME=$(FLOW_HOME) FLOW_ARGS=$(FLOW_ARGS)
+
+synth_INPUTS     := $(RTL_SOURCES) design.json flow/config.mk flow/constraints/outwash_cpr.sdc \
+  flow/scripts/check_stage.tcl flow/scripts/check_log.sh
+floorplan_INPUTS := $(FLOW_HOOKS)
+place_INPUTS     := $(FLOW_HOOKS)
+cts_INPUTS       := $(FLOW_HOOKS)
+route_INPUTS     := $(FLOW_HOOKS)
+final_INPUTS     := $(FLOW_HOOKS)
+eco_INPUTS       := flow/scripts/eco.tcl flow/scripts/connect_fill.tcl flow/scripts/check_stage.tcl
+views_INPUTS     := flow/scripts/write_views.tcl flow/constraints/outwash_cpr.sdc
+
+# Stage chain
+# Each target builds every stage up to its own; a stage whose inputs are
+# unchanged is skipped.
+synth_PREVIOUS     := -
+floorplan_PREVIOUS := synth
+place_PREVIOUS     := floorplan
+cts_PREVIOUS       := place
+route_PREVIOUS     := cts
+final_PREVIOUS     := route
+eco_PREVIOUS       := final
+views_PREVIOUS     := eco
+
+define run_stages
+$(shell mkdir -p $(STAMPS))
+$(foreach stage,$(1),$(file >$(STAMPS)/$(stage).recipe,$(value stage_$(stage))))
+$(foreach stage,$(1),STAGE_MAKE='$(MAKE) --no-print-directory VARIANT=$(VARIANT) FLOW_ARGS="$(FLOW_ARGS)"' \
+  STAGE_VARS='$(FLOW_VARS) $(if $(filter eco,$(stage)),$(ECO_VARS))' FLOW_HOME=$(FLOW_HOME) \
+  scripts/stage.sh $(stage) $($(stage)_PREVIOUS) $(STAMPS) $(STAMPS)/$(stage).recipe $($(stage)_INPUTS) &&) true
+endef
+
+synth:     ; $(call run_stages,synth)
+floorplan: ; $(call run_stages,synth floorplan)
+place:     ; $(call run_stages,synth floorplan place)
+cts:       ; $(call run_stages,synth floorplan place cts)
+route:     ; $(call run_stages,synth floorplan place cts route)
+final:     ; $(call run_stages,synth floorplan place cts route final)
+eco:       ; $(call run_stages,synth floorplan place cts route final eco)
+views:     ; $(call run_stages,$(STAGES))
 
 # Each stage ends with a check of its database: unconstrained endpoints,
 # constraints that match nothing, illegal macros and unconnected supplies
-# fail the target.
-synth:
-	$(ORFS) synth
-	STAGE=synth $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_synth.log
-	flow/scripts/check_log.sh $(LOGS)/check_synth.log
+# fail the stage.
+define stage_synth
+$(ORFS) clean_synth
+$(ORFS) synth
+STAGE=synth $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_synth.log
+flow/scripts/check_log.sh $(LOGS)/check_synth.log
+endef
 
-floorplan: synth
-	$(ORFS) floorplan
-	STAGE=floorplan $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
-	flow/scripts/check_log.sh $(LOGS)/check_floorplan.log
+define stage_floorplan
+$(ORFS) do-floorplan
+STAGE=floorplan $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+flow/scripts/check_log.sh $(LOGS)/check_floorplan.log
+endef
 
-place: floorplan
-	$(ORFS) place
-	STAGE=place $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_place.log
-	flow/scripts/check_log.sh $(LOGS)/check_place.log
-	DATABASE=$(RESULTS)/3_place.odb IMAGE=$(BUILD)/outwash_cpr_placed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
+define stage_place
+$(ORFS) do-place
+STAGE=place $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_place.log
+flow/scripts/check_log.sh $(LOGS)/check_place.log
+DATABASE=$(RESULTS)/3_place.odb IMAGE=$(BUILD)/outwash_cpr_placed.png QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -no_splash -exit flow/scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
+endef
 
-cts: $(if $(RESUME),,place)
-	$(ORFS) $(STEP)cts
-	STAGE=cts $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_cts.log
-	flow/scripts/check_log.sh $(LOGS)/check_cts.log
+define stage_cts
+$(ORFS) do-cts
+STAGE=cts $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_cts.log
+flow/scripts/check_log.sh $(LOGS)/check_cts.log
+endef
 
-route: $(if $(RESUME),,cts)
-	$(ORFS) $(STEP)route
-	RESULTS_DIR=$(RESULTS) openroad -no_init -exit flow/scripts/connect_fill.tcl > $(LOGS)/connect_fill.log 2>&1
-	STAGE=route $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_route.log
-	flow/scripts/check_log.sh $(LOGS)/check_route.log
+define stage_route
+$(ORFS) do-route
+RESULTS_DIR=$(RESULTS) openroad -no_init -exit flow/scripts/connect_fill.tcl > $(LOGS)/connect_fill.log 2>&1
+STAGE=route $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_route.log
+flow/scripts/check_log.sh $(LOGS)/check_route.log
+endef
 
-final: $(if $(RESUME),,route)
-	$(ORFS) $(if $(RESUME),do-finish do-gds,finish)
-	STAGE=final $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_final.log
-	flow/scripts/check_log.sh $(LOGS)/check_final.log
+define stage_final
+$(ORFS) do-finish do-gds
+STAGE=final $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_final.log
+flow/scripts/check_log.sh $(LOGS)/check_final.log
+endef
 
 # The ECO starts from a copy of the routed database and its parasitics that
 # it keeps beside the results, so that it can run again from the same point.
@@ -101,29 +159,41 @@ export ECO_REROUTE_PINS
 # route and +0.2 ps after it in run full4.
 ECO_SETUP_MARGIN := 20
 ECO_HOLD_MARGIN  := 10
+ECO_VARS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_REROUTE_PINS=$(ECO_REROUTE_PINS)
 
-eco:
-	cd $(RESULTS) && md5sum 5_2_route.odb > $(ECO_INPUT).check && \
-	if cmp -s $(ECO_INPUT).check $(ECO_INPUT).source; then \
-	  rm $(ECO_INPUT).check; \
-	else \
-	  cp 6_1_fill.odb $(ECO_INPUT).odb && cp 6_1_fill.sdc $(ECO_INPUT).sdc && \
-	  cp 6_final.spef $(ECO_INPUT).spef && mv $(ECO_INPUT).check $(ECO_INPUT).source; \
-	fi
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_NAME=7_eco \
-	  ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT='5_route 6_1_fill' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-	RESULTS_DIR=$(RESULTS) openroad -no_init -exit flow/scripts/connect_fill.tcl > $(LOGS)/connect_fill_eco.log 2>&1
-	$(ORFS) do-finish do-gds
-	STAGE=final $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_final.log
-	flow/scripts/check_log.sh $(LOGS)/check_final.log
+define stage_eco
+cd $(RESULTS) && md5sum 5_2_route.odb > $(ECO_INPUT).check && \
+if cmp -s $(ECO_INPUT).check $(ECO_INPUT).source; then \
+  rm $(ECO_INPUT).check; \
+else \
+  cp 6_1_fill.odb $(ECO_INPUT).odb && cp 6_1_fill.sdc $(ECO_INPUT).sdc && \
+  cp 6_final.spef $(ECO_INPUT).spef && mv $(ECO_INPUT).check $(ECO_INPUT).source; \
+fi
+$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_NAME=7_eco \
+  ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT='5_route 6_1_fill' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+RESULTS_DIR=$(RESULTS) openroad -no_init -exit flow/scripts/connect_fill.tcl > $(LOGS)/connect_fill_eco.log 2>&1
+$(ORFS) do-finish do-gds
+STAGE=final $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_final.log
+flow/scripts/check_log.sh $(LOGS)/check_final.log
+endef
+
+stage-synth:     ; $(stage_synth)
+stage-floorplan: ; $(stage_floorplan)
+stage-place:     ; $(stage_place)
+stage-cts:       ; $(stage_cts)
+stage-route:     ; $(stage_route)
+stage-final:     ; $(stage_final)
+stage-eco:       ; $(stage_eco)
+stage-views:     ; $(stage_views)
 
 # CI stops after global placement, which it may run without timing to stay
 # near 20 minutes.
 ci-place: VARIANT   = ci
 ci-place: FLOW_ARGS = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 ci-place: floorplan
-	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	STAGE=global_place $(CHECK) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_global_place.log
 	flow/scripts/check_log.sh $(LOGS)/check_global_place.log
 
@@ -131,28 +201,29 @@ ci-place: floorplan
 # Views
 #==============================================================================
 
-# Views are written from the final database as it stands (after make eco).
-views:
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/outwash_cpr.gds
-	cp $(RESULTS)/6_final.v   $(VIEWS)/outwash_cpr.v
-	cp flow/constraints/outwash_cpr.sdc $(VIEWS)/outwash_cpr.sdc
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner VIEWS=$(VIEWS) $(CHECK) flow/scripts/write_views.tcl \
-	    > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
-	done
+# Views are written from the final database after the ECO.
+define stage_views
+mkdir -p $(VIEWS)
+cp $(RESULTS)/6_final.gds $(VIEWS)/outwash_cpr.gds
+cp $(RESULTS)/6_final.v   $(VIEWS)/outwash_cpr.v
+cp flow/constraints/outwash_cpr.sdc $(VIEWS)/outwash_cpr.sdc
+for corner in slow fast; do \
+  VIEW_CORNER=$$corner VIEWS=$(VIEWS) $(CHECK) flow/scripts/write_views.tcl \
+    > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
+done
+endef
 
 #==============================================================================
 # Sign-off and floorplan checks
 #==============================================================================
 
-# The project's own checks run even when signoff fails, and either failure
-# fails the target.
-# Sign-off reads the variant's final database as it stands, so the release
-# runs make final, then make eco, then this target.
-signoff:
+# Every stage whose inputs changed is built first, up to the views. Then the
+# sign-off command runs every check in both modes at every corner, and the
+# project's own checks run after it even when it fails; either failure fails
+# the target. RECORD=1 writes runs/signoff.csv from this run.
+signoff: views
 	status=0; \
-	signoff run $(CONFIG) -j $(CORES) || status=1; \
+	signoff run $(CONFIG) -j $(CORES) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
 
