@@ -97,12 +97,16 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make cases`         | Regenerates the bench cases in `tests/cases/` from the reference model |
 | `make bench`         | `signoff` on lock, design and bench                                    |
 | `make place`         | Synthesis, floorplan and placement with timing                         |
-| `make cts`, `route`, `final` | Later stages of the flow; `RESUME=1` starts a stage from the saved database of the one before |
-| `make eco`           | Port-skew, setup and hold ECO on the routed database (`flow/scripts/eco.tcl`), its extraction and timing, then the finish and GDS steps |
+| `make cts`, `route`, `final`, `eco`, `views` | The flow up to that stage. Each stage runs from the saved database of the one before, and is skipped when the sha256 of its recipe, inputs, variables and the stage before equals the one stored when it last passed (`scripts/stage.sh`); file dates are never read |
+| `make stage-NAME`    | One stage alone, unconditionally, from the saved database of the one before |
+| `make eco`           | Adds the port-skew, setup and hold ECO on the routed database (`flow/scripts/eco.tcl`), its extraction and timing, then the finish and GDS steps |
 | `make check-netlist`, `check-layout`, `check-loop-latency` | The project's target checks on the final database and the RTL |
 | `make scan-sim`, `reset-sim`, `power-ratios` | The project's gate-level checks on the final database (scan shift, outputs after reset, idle and half-load power) |
-| `make views`         | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/views`            |
-| `make signoff`       | The `signoff` command and every check of the project on the final database as it stands; a release runs `make final`, `make eco`, then this |
+| `make views`         | Adds GDS, LEF, Liberty, netlist, SPEF and SDC into `build/views`       |
+| `make signoff`       | The release target: every stage that changed up to the views, then the `signoff` command with every check in both modes at every corner, then every check of the project; any miss fails it. `RECORD=1` writes `runs/signoff.csv` from the run |
+
+The flow runs at eight threads (`CORES` in the Makefile, fixed), so that a
+rebuild repeats a run exactly.
 
 The `signoff` command is the project's sign-off, and only its `SIGNOFF PASS`
 signs the design off. The project's own scripts measure only what it does
