@@ -511,7 +511,10 @@ domain has left reset). A send that is due while the request or the
 acknowledge is high sets the pending flag instead, so the last update
 always reaches the main domain. The pending flag is set by the ring reset,
 so the defaults are sent once after it. The request falls at the first ring
-edge at which the synchronised acknowledge is high.
+edge at which the synchronised acknowledge is high. The send register has
+no reset, because the main side can still load it for two ``clk`` edges
+after the ring reset clears the request. The main domain therefore keeps
+the configuration last sent until the defaults arrive after a ring reset.
 
 The main side passes the request through a two-flop synchroniser. At the
 main edge at which the synchronised request is high and the acknowledge
@@ -539,14 +542,19 @@ its status register with the frequency register f and the latest estimate
 e, and raises its request, whenever the request and the synchronised ring
 acknowledge are both low. The ring side loads its shadow at the ring edge
 at which its synchronised request is high and its acknowledge flop is low,
-and ``ring_capture`` copies the shadow into the ring's shift register.
+and ``ring_capture`` copies the shadow into the ring's shift register. The
+status register has no reset and holds its value while the main domain is
+in reset, because the ring can still load its shadow for two ring edges
+after the main reset clears the request. The minimum reset length of 30 ns
+spans three ring periods, so that load ends before the main domain leaves
+reset and loads the status register again.
 
 9.3 Register-level description
 ------------------------------
 
 The crossings are specified at register level, because the reference model
 reproduces them edge for edge. The following table gives the ring-domain
-registers. All are cleared by the ring reset to the value shown. A signal
+registers. All but ``send`` are cleared by the ring reset to the value shown. A signal
 name with ``_s1`` and ``_s2`` is the two-flop synchroniser of the named
 main-domain flop, and ``ready_s3`` is ``ready_s2`` one edge later and is
 cleared by the reset. The synchroniser flops themselves have no reset and
@@ -559,7 +567,7 @@ Register           Reset    Next value at each ``ring_clk`` edge
 cfg                default  cfg_next = ring_update ? clamp(sr[13:0]) : cfg
 sr                 0        ring_capture ? {shadow, cfg} : ring_shift ? {ring_si, sr[39:1]} : sr
 req                0        1 if idle and due; 0 if req and ack_s2; else req
-send               default  cfg_next if idle and due; else send
+send               none     cfg_next if idle and due; else send
 pend               1        0 if idle and due; 1 if due; else pend
 shadow             0        st_data if st_req_s2 and not st_ack; else shadow
 st_ack             0        st_req_s2
@@ -567,7 +575,8 @@ st_ack             0        st_req_s2
 
 Here idle = not req and not ack_s2, and due = pend or ``ring_update`` or
 (ready_s2 and not ready_s3). The following table gives the main-domain
-registers. All are cleared by the main reset.
+registers. All but ``st_data`` are cleared by the main reset, and
+``st_data`` holds its value while the main reset is asserted.
 
 =================  =======  =====================================================================
 Register           Reset    Next value at each ``clk`` edge
@@ -578,7 +587,7 @@ pend_copy          default  send if req_s2 and not ack; else pend_copy
 pend_flag          0        1 if req_s2 and not ack; 0 at an even edge; else pend_flag
 active             default  pend_copy at an even edge when pend_flag is 1; else active
 st_req             0        1 if not st_req and not st_ack_s2; 0 if st_req and st_ack_s2
-st_data            0        {e, f} when st_req rises; else st_data
+st_data            none     {e, f} when st_req rises; else st_data
 =================  =======  =====================================================================
 
 Here an even edge is one that captures an even cycle, e is the unwrap
@@ -767,4 +776,11 @@ cpr_window  The window subtract is a prefix       Placed setup of -65.2 ps on
             count's test is an equality           synthesis had mapped the
                                                   subtract as a ripple of 17
                                                   levels behind the 240 ps read
+cpr_ring    The status register and the send      A reset at its minimum length
+            register have no reset (section 9),   changed each register within
+            so that neither changes while the     300 ps of the other domain's
+            other domain can still load it        load in directed cases of the
+                                                  reset sweep, so the load
+                                                  could read a mix of old and
+                                                  new bits
 ==========  ====================================  ==============================

@@ -316,7 +316,8 @@ class MainDomain:
         self.pend_flag = 0
         self.active = DEFAULT_CONFIG
         self.status_req = 0
-        self.status_data = 0
+        if self.status_data is None:
+            self.status_data = 0
 
         # outputs and loop state
         self.fec_valid = 0
@@ -578,7 +579,8 @@ class RingDomain:
             self.cfg = DEFAULT_CONFIG
             self.sr = 0
             self.req = 0
-            self.send = DEFAULT_CONFIG
+            if self.send is None:
+                self.send = DEFAULT_CONFIG
             self.pend = 1
             self.shadow = 0
             self.status_ack = 0

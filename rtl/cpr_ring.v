@@ -78,12 +78,13 @@ wire idle  = ~req & ~ack_s2;
 wire due   = pend | ring_update | (ready_s2 & ~ready_s3);
 wire start = idle & due;
 
+// The main side can still load send for two clk edges after the ring reset
+// clears req, so send has no reset and changes only when a send starts.
 always @(posedge ring_clk) begin
     if (ring_rst) begin
         cfg      <= DEFAULT_CONFIG;
         sr       <= 40'd0;
         req      <= 1'b0;
-        send     <= DEFAULT_CONFIG;
         pend     <= 1'b1;
         shadow   <= 26'd0;
         st_ack   <= 1'b0;
@@ -214,10 +215,10 @@ always @(posedge active_clk) begin
 end
 
 // Status, loaded as the request rises
+// The ring can still load its shadow from st_data for two ring edges after
+// the main reset clears st_req, so st_data has no reset and holds through one.
 always @(posedge status_clk) begin
-    if (rst) begin
-        st_data <= 26'd0;
-    end else begin
+    if (~rst) begin
         st_data <= {status_estimate, status_frequency};
     end
 end

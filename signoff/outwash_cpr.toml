@@ -66,12 +66,12 @@ reason = "main-domain acknowledge, ready flag and status request, each through a
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.send"]
-reason = "the send register holds still while the request is high, and pend_copy loads it only through the clock gate that the synchronised request opens"
+reason = "the send register has no reset and holds still while the request is high, and pend_copy loads it only through the clock gate that the synchronised request opens"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.st_data"]
-reason = "st_data holds still while the status request is high, and the shadow loads it only when the synchronised request is seen"
+reason = "st_data has no reset and holds still while the status request is high and through a main reset, and the shadow loads it only when the synchronised request is seen"
 
 # -----------------------------------------------------------------------------
 # Scan
