@@ -28,7 +28,7 @@ CHECK = FLOW_SDC=$(CURDIR)/flow/constraints/outwash_cpr.sdc RESULTS_DIR=$(RESULT
 
 .PHONY: cases bench synth floorplan place cts route final eco views signoff \
         ci-place early check-floorplan check-layout check-netlist check-loop-latency \
-        project-checks clean-flow test picture scan-sim reset-sim power-ratios
+        project-checks unit-sizes clean-flow test picture scan-sim reset-sim power-ratios
 
 #==============================================================================
 # Model and bench
@@ -190,6 +190,12 @@ check-loop-latency:
 	grep -q 'loop_latency: 0 misses' $(BUILD)/loop_latency/loop_latency.log
 
 project-checks: check-netlist check-layout check-loop-latency scan-sim reset-sim power-ratios
+
+# Standard cells and area of each unit in the final database
+unit-sizes:
+	mkdir -p $(LOGS)
+	DATABASE=$(FINAL_DB) openroad -no_init -threads 1 -exit scripts/unit_sizes.tcl 2>&1 | tee $(LOGS)/$@.log
+	grep -q 'unit_sizes: 0 misses' $(LOGS)/$@.log
 
 clean-flow:
 	rm -rf $(WORK)/results/asap7/outwash_cpr/$(VARIANT) $(LOGS) $(REPORTS) $(WORK)/objects/asap7/outwash_cpr/$(VARIANT)
