@@ -168,13 +168,16 @@ foreach inst $open_cells {
 
 set resolved 0
 set unloaded {}
+set scan_only {hold 0 repair 0}
 while {[llength $ready]} {
   set next {}
   foreach inst $ready {
     set votes {}
     foreach {kind value} $loads($inst) {
       if {$kind eq "cell"} {
-        dict incr votes $load_unit($value)
+        if {$load_unit($value) ne ""} {
+          dict incr votes $load_unit($value)
+        }
       } else {
         dict incr votes $value
       }
@@ -185,11 +188,10 @@ while {[llength $ready]} {
         set best $key
       }
     }
-    if {$best eq ""} {
-      set best remainder
-      if {![dict exists $fixed $inst]} {
-        lappend unloaded [$inst getName]
-      }
+    if {$best eq "" && [dict exists $fixed $inst]} {
+      dict incr scan_only [dict get $fixed $inst]
+    } elseif {$best eq ""} {
+      lappend unloaded [$inst getName]
     }
     set load_unit($inst) $best
     incr resolved
@@ -207,10 +209,13 @@ while {[llength $ready]} {
 # A loop of unnamed cells would never become ready.
 set looped [expr {[llength $open_cells] - $resolved}]
 
+# A buffer that feeds only scan inputs passes no unit back, and an unnamed
+# cell that drives no logic at all is counted in the remainder.
 foreach inst $open_cells {
   if {![dict exists $fixed $inst] && [info exists load_unit($inst)]} {
-    dict set fixed $inst $load_unit($inst)
-    dict incr unnamed $load_unit($inst)
+    set unit [expr {$load_unit($inst) eq "" ? "remainder" : $load_unit($inst)}]
+    dict set fixed $inst $unit
+    dict incr unnamed $unit
   }
 }
 
@@ -235,30 +240,32 @@ foreach key $keys {
   set total_area [expr {$total_area + [dict get $area $key]}]
 }
 
-puts [format "%-32s %8s %10s %9s %9s %7s" unit cells area_um2 registers by_load share]
-foreach key $keys {
-  puts [format "%-32s %8d %10.1f %9d %9d %6.1f%%" [dict get $titles $key] \
-    [dict get $cells $key] [dict get $area $key] [dict get $registers $key] \
-    [dict get $unnamed $key] [expr {100.0 * [dict get $cells $key] / max(1, $total_cells)}]]
+proc row {title cells area args} {
+  puts [string trimright [format "%-32s %8d %10.1f %9s %9s %7s" $title $cells $area {*}$args]]
 }
-puts [format "%-32s %8d %10.1f" "Standard cells" $total_cells $total_area]
-puts [format "%-32s %8d %10.1f  (not counted)" "Taps, fill and decaps" $physical_cells $physical_area]
-puts [format "%-32s %8d %10.1f  (not counted)" "Register files" $macro_cells $macro_area]
-puts ""
 
-puts [format "%-32s %8s %10s" part cells area_um2]
-dict for {part title} $parts {
+# Units under their parts, each part closed by its subtotal
+puts [format "%-32s %8s %10s %9s %9s %7s" unit cells area_um2 registers by_load share]
+dict for {part part_title} $parts {
   set part_cells 0
   set part_area  0.0
   foreach key $keys {
-    if {[dict get $part_of $key] eq $part} {
-      incr part_cells [dict get $cells $key]
-      set part_area [expr {$part_area + [dict get $area $key]}]
+    if {[dict get $part_of $key] ne $part} {
+      continue
     }
+    set count [dict get $cells $key]
+    row [dict get $titles $key] $count [dict get $area $key] [dict get $registers $key] \
+      [dict get $unnamed $key] [format "%.1f%%" [expr {100.0 * $count / max(1, $total_cells)}]]
+    incr part_cells $count
+    set part_area [expr {$part_area + [dict get $area $key]}]
   }
-  puts [format "%-32s %8d %10.1f" $title $part_cells $part_area]
+  row "  $part_title" $part_cells $part_area "" "" [format "%.1f%%" [expr {100.0 * $part_cells / max(1, $total_cells)}]]
 }
-puts ""
+row "Standard cells" $total_cells $total_area "" "" ""
+row "Taps, fill and decaps" $physical_cells $physical_area "" "" ""
+row "Register files" $macro_cells $macro_area "" "" ""
+puts "unit_sizes: taps, fill, decaps and register files are not counted as standard cells"
+puts "unit_sizes: [dict get $scan_only hold] hold buffers and [dict get $scan_only repair] repair buffers drive scan inputs only"
 
 #==============================================================================
 # Checks
