@@ -716,6 +716,9 @@ upper straps carry most of the drop, which is why M8 and M9 are wide.
 12. Size
 ========
 
+12.1 Phase width
+----------------
+
 The first synthesis at the planned width of 10 bits came to 92,779 cells,
 well above the planned 51,000, because each derotator lane takes about
 1,400 cells for its rotation and its sine and cosine. The following table
@@ -733,6 +736,93 @@ PHASE_BITS    Cells    Area (um2)
 derotation angle then has a step of 1/256 turn and, being taken at the
 middle of its step, an error of at most 0.7 degrees, which is 0.4 LSB at
 the largest output. The outline is sized from this synthesis (section 11).
+
+12.2 Cells by unit
+------------------
+
+The final database of run full4 after its eighth ECO round holds 86,722
+standard cells with 10,739.6 um2 of cell area, which is the standard-cell
+figure of its sign-off. It also holds 100,534 taps, fill and decap cells
+(3,260 of them taps) and the six register files, which are not counted as
+standard cells.
+The flow's final report gives 89,988 instances besides fill, which are
+these standard cells with the taps and the register files.
+
+``make unit-sizes`` (``scripts/unit_sizes.tcl``) counts every standard
+cell of that database into one unit by its instance name. Synthesis leaves
+most combinational cells unnamed, so each of these is counted with the unit
+of the cells that it drives, through any hold or repair buffer. The vector
+table of a lane has no register of its own and feeds the tree's first-level
+registers, so it is counted in the tree, and the vectors row holds only the
+ramp subtraction and the angle registers. The script fails when a cell
+matches no unit or when its rows differ from the tool's cell report.
+
+The following table is the script's output on that database. Each group of
+units ends in a row for the part of the plan that it makes up, which
+carries the planned cells (at ``PHASE_BITS`` 10) and the ratio. The plan
+gives figures for these five parts only, so single units have none. The
+first two parts of the plan (5,000 cells up to the vectors and 9,000 for
+the tree, window, CORDIC and unwrap) are compared as one, because the
+vector tables are counted in the tree.
+
+================================  ============  =======  ==========  =====
+Unit                              Planned       Cells    Area (um2)  Ratio
+================================  ============  =======  ==========  =====
+Input registers                                 513      116.2
+Sector decoders                                 3,110    349.1
+Vectors                                         896      152.9
+Tree                                            8,817    1,039.7
+Window                                          1,199    162.7
+CORDIC                                          10,085   1,219.5
+Unwrap                                          102      20.4
+Input and phase estimator         14,000        24,722   3,060.5     1.77
+Loop and NCO                                    870      121.1
+Ramps                                           3,969    551.0
+Loop, NCO and ramps               3,000         4,839    672.1       1.61
+Derotator phase                                 5,294    849.9
+Sine and cosine                                 11,359   1,246.4
+Rotation                                        30,225   3,933.4
+Derotator, 32 lanes               32,000        46,878   6,029.6     1.46
+Clock gates                                     115      20.9
+Delay line and RAM wrappers                     618      41.5
+Ring and crossings                              609      98.3
+Ring, RAM control, clock gates    2,000         1,342    160.7       0.67
+Clock tree                                      943      179.1
+Hold buffers                                    3,008    219.3
+Repair and port buffers                         4,413    358.4
+Clock tree and repair buffers     not planned   8,364    756.7
+Valid pipeline and glue           not planned   577      59.9
+Standard cells                    51,000        86,722   10,739.6    1.70
+================================  ============  =======  ==========  =====
+
+Two parts exceed their plan by more than half. In the estimator, the tree
+holds the adds of all five levels over 32 lanes in x and y and also the
+vector table of every lane, a quarter-wave cosine read at two angles with
+two negations. The CORDIC carries x and y at 21 bits through five vector
+stages and forms both outcomes of every second iteration, each with its
+own rows of full adders and carry-propagate add, so that the late sign of
+y only selects (section 5.3). In the loop, the ramps add n f for each of
+the 32 lanes at 18 bits as up to three shifted copies of the frequency,
+on the copies of the frequency and NCO phase that each lane group keeps
+(section 7.2).
+
+The derotator stays under 1.5 times its plan but holds 54% of the cells.
+Most of them are in the rotation, where each lane sums two products of an
+8-bit magnitude and a 4-bit code as ten rows of 14 bits for each output,
+then rounds and saturates, at about 940 cells a lane. The flow adds 8,364
+cells that the plan did not count, among them 3,008 hold buffers (1,201 of
+which feed only scan inputs) and 4,413 repair and port buffers.
+
+12.3 Planned size
+-----------------
+
+The planned size is corrected to about 87,000 standard cells at
+``PHASE_BITS`` 8, plus the six register files. The plan allowed about
+1,000 cells for each derotator lane, which takes about 1,460, and 14,000
+for the input and estimator, where the 889 ps cycle needs both outcomes of
+every CORDIC stage and the tree also holds the vector tables. The flow
+adds about 8,400 buffers and clock tree cells, which the plan did not
+count.
 
 13. RTL freeze
 ==============
