@@ -56,7 +56,8 @@ STAGES := synth floorplan place cts route final eco views
 STAMPS  = $(RESULTS)/stamps
 
 RTL_SOURCES := $(filter-out rtl/models/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-FLOW_HOOKS  := $(filter-out flow/scripts/eco.tcl flow/scripts/write_views.tcl,$(wildcard flow/scripts/*.tcl))
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/cut_pins.tcl
+FLOW_HOOKS  := $(filter-out $(ECO_SCRIPTS) flow/scripts/write_views.tcl,$(wildcard flow/scripts/*.tcl))
 FLOW_VARS    = VARIANT=$(VARIANT) PHASE_BITS=$(PHASE_BITS) CORES=$(CORES) DONT_USE=$(DONT_USE) \
   FLOW_HOME=$(FLOW_HOME) FLOW_ARGS=$(FLOW_ARGS)
 
@@ -67,7 +68,7 @@ place_INPUTS     := $(FLOW_HOOKS)
 cts_INPUTS       := $(FLOW_HOOKS)
 route_INPUTS     := $(FLOW_HOOKS)
 final_INPUTS     := $(FLOW_HOOKS)
-eco_INPUTS       := flow/scripts/eco.tcl flow/scripts/connect_fill.tcl flow/scripts/check_stage.tcl
+eco_INPUTS       := $(ECO_SCRIPTS) flow/scripts/connect_fill.tcl flow/scripts/check_stage.tcl
 views_INPUTS     := flow/scripts/write_views.tcl flow/constraints/outwash_cpr.sdc
 
 # Stage chain
@@ -149,18 +150,12 @@ endef
 # from 5_route.odb, so the ECO writes both.
 ECO_INPUT := 6_1_fill_pre_eco
 
-# Pins without an access point (DRT-1231) at which the ECO of run full4
-# stopped twice; their nets are routed again from the start.
-ECO_REROUTE_PINS ?= g_rotate_lane\[13\].u_phase.offset\[5\]$$_SDFF_PP0_/SE g_rotate_lane\[9\].u_phase.phase\[4\]$$_SDFF_PP0_/SI
-export ECO_REROUTE_PINS
-
 # Margins in ps. Resized nets are timed with their extracted wires, new
 # nets without wire, so a setup margin of 20 ps read +5.0 ps before the
 # route and +0.2 ps after it in run full4.
 ECO_SETUP_MARGIN := 20
 ECO_HOLD_MARGIN  := 10
-ECO_VARS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-  ECO_REROUTE_PINS=$(ECO_REROUTE_PINS)
+ECO_VARS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 define stage_eco
 cd $(RESULTS) && md5sum 5_2_route.odb > $(ECO_INPUT).check && \

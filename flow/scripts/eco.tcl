@@ -334,18 +334,10 @@ proc ::destroy_wires {nets} {
   }
 }
 
-# Pins that stopped an earlier round with DRT-1231 (ECO_REROUTE_PINS, names
-# as the router printed them) have their nets routed again from the start.
-foreach pin [split [string trim [expr {[info exists ::env(ECO_REROUTE_PINS)] ? $::env(ECO_REROUTE_PINS) : ""}]]] {
-  if {$pin eq ""} {
-    continue
-  }
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco: pin $pin of ECO_REROUTE_PINS not found"
-  }
-  dict set rerouted [[$iterm getNet] getName] [$iterm getNet]
-}
+# Nets whose route is cut on a gcell line inside a pin are routed again
+# from the start, since the router can stop on such a pin (DRT-1231).
+source $::env(FLOW_SCRIPTS)/cut_pins.tcl
+set rerouted [dict merge $rerouted $cut_nets]
 
 destroy_wires [dict values $rerouted]
 utl::info FLW 9507 "eco: [dict size $rerouted] nets routed again"
