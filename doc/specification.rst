@@ -703,24 +703,50 @@ the M9 straps. The outline is 1.6 times as wide as it is tall, sized at
 11.1 Power grid
 ---------------
 
-The following table gives the grid. Each rail's M8 and M9 straps are the
+The grid runs from the rails of the rows on M1 and M2 to straps on M9. The
+following table gives the straps of each layer as they stand in the
+signed-off database of run full4. Every strap of one rail has a strap of
+the other rail beside it, at the gap given. The pitch is that of one rail.
+The offset runs from the core's west edge for vertical straps, and from its
+south edge for horizontal ones, to the centre of the first strap, which is
+VSS on M1 to M7 and VDD on M8 and M9.
+
+=======  ==========  ========  ========  =======  ========  ==================================
+Layer    Direction   Width     Gap       Pitch    Offset    Use
+=======  ==========  ========  ========  =======  ========  ==================================
+M1, M2   horizontal  0.018 um  0.252 um  0.54 um  0 um      Rails along the rows
+M5       vertical    0.12 um   0.072 um  5.4 um   0.3 um    Each rail, signals between
+M6       horizontal  0.288 um  0.096 um  5.4 um   0.513 um  Each rail, signals between
+M7       vertical    0.544 um  0.352 um  10.8 um  2.0 um    Each rail, signals between
+M8       horizontal  2.0 um    0.7 um    5.4 um   6.2 um    Each rail, power only
+M9       vertical    2.0 um    0.7 um    5.4 um   6.2 um    Each rail, power only, supply pins
+=======  ==========  ========  ========  =======  ========  ==================================
+
+M3 and M4 carry no straps. The rails reach M5 through stacked vias
+wherever a rail crosses an M5 strap of its own net, and the landings of
+these vias (0.09 by 0.034 um) are the grid's only shapes on M3 and M4. Each
+rail has 20 M8 straps and 33 M9 straps, and all 33 M9 straps are the
 block's supply pins. The register files bring their supplies as M4 bars,
 which short M5 straps every 2.16 um join to the M6 straps of the core grid.
 
-=======  ========  ===========  ==========================================
-Layer    Width     Pitch        Use
-=======  ========  ===========  ==========================================
-M1, M2   0.018 um  0.54 um      Rails along the rows
-M5       0.12 um   5.4 um       Each rail, signals between
-M6       0.288 um  5.4 um       Each rail, signals between
-M7       0.544 um  10.8 um      Each rail, signals between
-M8, M9   4.0 um    10.8 um      Each rail, power only
-=======  ========  ===========  ==========================================
+No metal layer is left for chip signals over the block. M1 to M7 hold its
+cells' pins, its signals and the grid, and its abstract view obstructs M1
+to M9 across the whole width of the die, from 1.687 um above its south edge
+to its north edge. On M8 and M9 the two straps of each 5.4 um period cover
+74% of it, which over the core comes to 69% of M8 and 72% of M9 (run
+full4). The 0.7 um gap between a VDD and a VSS strap is narrower than the
+1.0 um that the kit's rules ask beside an edge of 1 um or longer (M8.S.8
+and M9.S.8), so no chip wire fits in it. Sign-off counts these gaps among
+the rule classes that stock blocks also break, and does not judge them
+(39 M8.S.8 and 62 M9.S.8 markers in the 46 of 228 windows checked, run
+full4). Chip nets therefore pass around the block, and above it the chip
+has only its bumps.
 
 The chip feeds the block through 16 um flip-chip bumps, eight for each
-rail, on a staggered grid about 50 um apart. Each bump lands on an M9
-strap of its rail. At the block's power density of about 4.6 W/mm2 the
-upper straps carry most of the drop, which is why M8 and M9 are wide.
+rail, on a staggered grid about 50 um apart. Each bump covers three M9
+straps of its rail. At the block's power density of about 4.6 W/mm2 the
+upper straps carry most of the drop, which is why M8 and M9 are as wide as
+the kit allows.
 
 12. Size
 ========
