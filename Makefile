@@ -28,7 +28,8 @@ CHECK = FLOW_SDC=$(CURDIR)/flow/constraints/outwash_cpr.sdc RESULTS_DIR=$(RESULT
 
 .PHONY: cases bench synth floorplan place cts route final eco views signoff \
         ci-place early check-floorplan check-layout check-netlist check-loop-latency \
-        project-checks clean-flow test picture scan-sim reset-sim power-ratios
+        project-checks clean-flow test picture scan-sim reset-sim power-ratios \
+        port-clocks integration-tables
 
 #==============================================================================
 # Model and bench
@@ -141,6 +142,22 @@ views:
 	  VIEW_CORNER=$$corner VIEWS=$(VIEWS) $(CHECK) flow/scripts/write_views.tcl \
 	    > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
 	done
+
+# Clock arrival at the port registers, one corner a session
+port-clocks:
+	for corner in SS TT FF; do \
+	  CORNER=$$corner DATABASE=$(GATE_DB) SPEF=$(GATE_SPEF) $(CHECK) scripts/port_clocks.tcl \
+	    > $(BUILD)/port_clocks_$$corner.log 2>&1 || exit 1; \
+	  grep 'port_clocks:\|worst slack' $(BUILD)/port_clocks_$$corner.log; \
+	done
+
+# Generated tables of the integration notes, from the views and the last
+# sign-off run
+SIGNOFF_OUT ?= $(BUILD)/signoff/outwash_cpr
+
+integration-tables:
+	python3 scripts/pin_table.py $(VIEWS)/outwash_cpr.lef --update doc/integration.rst
+	python3 scripts/ir_bumps.py $(CONFIG) $(SIGNOFF_OUT)/ir --update doc/integration.rst
 
 #==============================================================================
 # Sign-off and floorplan checks
