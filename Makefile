@@ -29,7 +29,7 @@ CHECK = FLOW_SDC=$(CURDIR)/flow/constraints/outwash_cpr.sdc RESULTS_DIR=$(RESULT
 .PHONY: cases bench synth floorplan place cts route final eco views signoff \
         ci-place early check-floorplan check-layout check-netlist check-loop-latency \
         project-checks clean-flow test picture scan-sim reset-sim power-ratios \
-        port-clocks integration-tables
+        port-clocks integration-tables units-picture
 
 #==============================================================================
 # Model and bench
@@ -300,3 +300,10 @@ test:
 # README picture, halved from the placed layout that the place target draws
 picture:
 	python3 scripts/png_half.py $(BUILD)/outwash_cpr_placed.png runs/outwash_cpr_placed.png
+
+# Final layout coloured by unit, drawn by KLayout's Python module
+PYTHON_EXE ?= python3
+
+units-picture:
+	$(PYTHON_EXE) scripts/layout_units.py --def $(RESULTS)/6_final.def --netlist $(RESULTS)/6_final.v \
+	  --output runs/outwash_cpr_units.png
