@@ -84,6 +84,10 @@ foreach group {equalizer fec} {
           [expr ([join $values +]) / [llength $values]] \
           [tcl::mathfunc::max {*}$values] [dict get $late $group]]
 }
+
+# The port budgets count from the mean over every register of clk, the
+# reference that the constraints take.
+puts [format "port_clocks: %-10s %9s %9s %9s %9.1f" reference . . . [mean_clock_arrival clk]]
 puts [format "port_clocks: %-10s %9d %9s %9.1f %9.1f %9.1f" both [llength $all] . \
         [tcl::mathfunc::min {*}$all] [expr ([join $all +]) / [llength $all]] \
         [tcl::mathfunc::max {*}$all]]
