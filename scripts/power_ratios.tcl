@@ -39,9 +39,10 @@ puts "power: parasitics $parasitics"
 
 # design_power gives internal, switching, leakage and total for the design,
 # then for sequential, combinational, clock, macro and pad cells.
-proc group_power {values group} {
+proc group_power {values group {kind total}} {
   set index [lsearch {total sequential combinational clock macro pad} $group]
-  return [expr {[lindex $values [expr {4 * $index + 3}]] * 1e3}]
+  set column [lsearch {internal switching leakage total} $kind]
+  return [expr {[lindex $values [expr {4 * $index + $column}]] * 1e3}]
 }
 
 # Clock network pins take their activity from the clock definitions, so the
@@ -50,7 +51,8 @@ proc group_power {values group} {
 set scope cpr_activity/bench/dut
 set cells_mw {}
 set misses 0
-puts [format "power: %-11s %10s %10s %10s %10s %10s %10s" run cells_mw clock_mw seq_mw comb_mw liberty_ram_mw dumped_pins]
+puts [format "power: %-11s %10s %10s %10s %10s %10s %10s %10s %10s" run cells_mw dynamic_mw leakage_mw \
+        clock_mw seq_mw comb_mw liberty_ram_mw dumped_pins]
 foreach {run vcd} [list full $::env(FULL_VCD) half $::env(HALF_VCD) idle $::env(IDLE_VCD)] {
   read_vcd -scope $scope $vcd
 
@@ -70,9 +72,11 @@ foreach {run vcd} [list full $::env(FULL_VCD) half $::env(HALF_VCD) idle $::env(
   set values [sta::design_power [sta::cmd_scene]]
   set macro [group_power $values macro]
   set cells [expr {[group_power $values total] - $macro - [group_power $values pad]}]
+  set leakage [expr {[group_power $values total leakage] - [group_power $values macro leakage] \
+                       - [group_power $values pad leakage]}]
   dict set cells_mw $run $cells
-  puts [format "power: %-11s %10.3f %10.3f %10.3f %10.3f %10.3f %9.1f%%" $run $cells \
-          [group_power $values clock] [group_power $values sequential] \
+  puts [format "power: %-11s %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f %9.1f%%" $run $cells \
+          [expr {$cells - $leakage}] $leakage [group_power $values clock] [group_power $values sequential] \
           [group_power $values combinational] $macro $dumped]
   if {$dumped < 95.0} {
     puts "power: POWER MISS, the $run dump gives the activity of only [format %.1f $dumped]% of the pins"
@@ -96,8 +100,10 @@ foreach {run limit} {idle 0.15 half 0.65} {
   puts [format "power: %-11s %10.3f %10.2f  %s" $run/full $ratio $limit $verdict]
 }
 
-# The register files' typical Liberty view has no characterised power, so
-# their share is the planning value at full load, apart from the cells.
+# The register files' Liberty is the kit's placeholder, whose two clock pins
+# draw about 6 mW a macro whenever the clock runs, idle or not. The
+# liberty_ram_mw column is therefore no figure of the macros, and their share
+# is the planning value at full load, apart from the cells.
 set ram_mw [expr {4 * 2.0 + 2 * 1.0}]
 puts [format "power: register files %.1f mW at full load, estimate from the planning values, not from Liberty" $ram_mw]
 
