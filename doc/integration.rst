@@ -5,11 +5,20 @@ Outwash-CPR: integration notes
 1. The macro
 ============
 
-``outwash_cpr`` is one flat hard macro for the ASAP7 kit. The chip
-carries eight instances, one per polarization tributary, each between an
-equalizer output on its west edge and an FEC input on its east edge. The
-hand-off views are built by ``make views`` into ``build/views``: GDS, LEF,
-Liberty, the final netlist, SPEF and the SDC of each mode.
+``outwash_cpr`` is one flat hard macro for the ASAP7 kit, 186.624 um wide
+and 118.26 um tall. The chip carries eight instances, one per polarization
+tributary, each between an equalizer output on its west edge and an FEC
+input on its east edge. The hand-off views are built by ``make views`` into
+``build/views``: GDS, LEF, Liberty, the final netlist, SPEF and the SDC of
+each mode. Every figure below is from run full4, the signed-off design,
+after its eighth ECO round.
+
+The final layout is drawn by unit in ``runs/outwash_cpr_units.png``
+(``make units-picture``). The west band holds the input flops, sector
+decoders, vectors, the first tree levels and the lane groups' ramps, the
+centre band the symbol RAMs in two columns, the rest of the tree, the
+window, the CORDIC, the loop and the ring at the north end, and the east
+half the derotator slices and output flops.
 
 The Liberty views are written one corner to a session, since with several
 corners loaded the fast view takes the slow corner's delays. They are
@@ -40,7 +49,8 @@ After ``rst_n`` rises      ``eq_valid`` low at the first three ``clk`` edges; ac
 
 The lane order is an assumption about the equalizer and must be confirmed
 at chip level. A different order needs only a change of the pin script,
-since each lane slice is placed at the height of its own pins.
+since each lane slice is placed at the height of its own pins. The pin
+positions are listed in section 6.
 
 3. FEC side
 ===========
@@ -61,7 +71,39 @@ Scale                      One LSB is 255/256 of half a level unit (specificatio
 
 Because the latency is fixed, the FEC can align the eight tributaries on
 ``fec_valid``. It does not depend on the window length, the gains or the
-valid pattern.
+valid pattern. Every word of the twelve bench runs took exactly 44 edges,
+on the RTL and on the final netlist (sign-off of run full4, bench and
+gate-level simulation from four start states).
+
+The following table gives what the FEC sees in each state of the block.
+Each row is checked at every ``clk`` edge by the bench runs named, which
+compare ``fec_valid`` and ``fec_data`` against the reference model
+whether or not a word is valid.
+
+==========================  ==============================================  ==============================================  ======================
+State                       ``fec_valid``                                   ``fec_data``                                    Bench runs
+==========================  ==============================================  ==============================================  ======================
+Traffic                     1 at edge t + 44 for the word accepted at t     The derotated word                              ``workload``,
+                                                                                                                            ``half_first``,
+                                                                                                                            ``half_second``
+Idle                        0 from 44 edges after ``eq_valid`` goes low     Holds the last word                             ``idle``, ``restart``
+``rst_n`` low               0 from the third ``clk`` edge after the fall    0; words still in the pipeline are lost         ``resets``,
+                            (the fourth if the pin changes near an edge)                                                    ``resets_both``
+After ``rst_n`` rises       0 until the first accepted word arrives         0 until then                                    ``resets``,
+                                                                                                                            ``resets_both``
+``ring_rst_n`` alone        Unchanged                                       Unchanged in timing; derotated with the         ``resets``
+                                                                            default configuration once the main domain
+                                                                            takes it at a block boundary
+==========================  ==============================================  ==============================================  ======================
+
+After ``rst_n`` rises, the first word accepted is the one at the fourth
+``clk`` edge (section 2), so it leaves with ``fec_valid`` at 1 at the 48th
+edge after the rise. The ``resets`` run places a word at that edge after
+each of its main resets and passed with 3,126 words out (latency 44 to 44
+cycles, 0 errors), and ``resets_both`` releases both resets together at
+the minimum length with 2,667 words out (run full4, sign-off bench). The
+NCO, the loop and the estimate restart from 0, so the phase of the first
+words after a main reset settles as the window fills.
 
 4. Register ring and resets
 ===========================
@@ -79,13 +121,47 @@ least 30 ns with both clocks running.
 two clocks are asynchronous. In scan shift both run at 10 ns, with
 ``test_mode`` and ``scan_en`` at 1.
 
-The port budgets count from the mean clock arrival at the port registers,
-about 293 ps after ``clk`` at SS in the final database (the sign-off
-command's reference register, ``in_data[145]``, at 292.6 ps). Setup inside
-the macro has 0.2 ps to spare at SS and hold 8.2 ps at FF, both read by
-the sign-off command on the extracted layout (run full4 after its ECO). The
-setup margin is thin, so the block's clock must reach it with the
-uncertainty of the specification and no more.
+The following table gives the insertion delay from the ``clk`` pin to the
+port registers, read on the final database with its SPEF in one session a
+corner (``make port-clocks``, ``func`` mode). The equalizer registers are
+the 256 input flops and the five copies of ``eq_valid``, and the FEC
+registers the 384 output flops and ``fec_valid``. A register's arrival is
+taken midway between its early and late arrival, and the earliest and
+latest columns are the extremes with the 5% derates. The reference is the
+mean over every register on ``clk``, from which the constraints count the
+port budgets.
+
+======  =========  =========  ===========  ========  =========  ========  =========
+Corner  Registers  Count      Earliest     Min       Mean       Max       Latest
+======  =========  =========  ===========  ========  =========  ========  =========
+SS      Equalizer  261        262.8 ps     283.6 ps  299.0 ps   307.1 ps  330.2 ps
+SS      FEC        385        250.5 ps     271.1 ps  280.3 ps   298.6 ps  321.2 ps
+SS      Reference  .          .            .         292.6 ps   .         .
+TT      Equalizer  261        190.8 ps     205.6 ps  218.4 ps   225.9 ps  242.1 ps
+TT      FEC        385        184.1 ps     199.0 ps  205.9 ps   220.3 ps  236.6 ps
+TT      Reference  .          .            .         214.3 ps   .         .
+FF      Equalizer  261        149.8 ps     161.0 ps  172.6 ps   182.5 ps  194.1 ps
+FF      FEC        385        146.5 ps     157.8 ps  163.5 ps   175.7 ps  188.4 ps
+FF      Reference  .          .            .         169.8 ps   .         .
+======  =========  =========  ===========  ========  =========  ========  =========
+
+The equalizer's launching flops and the FEC's capturing flops should be
+clocked at the reference arrival after the chip's ``clk`` at the macro's
+pin. Every port register lies within 21.5 ps of the reference at SS, the
+sign-off port skew against a limit of 44.45 ps.
+
+Setup inside the macro has 0.2 ps to spare at SS and hold 8.2 ps at FF,
+both read by the sign-off command on the extracted layout. The constraints
+set 27 ps of setup and 8 ps of hold uncertainty on ``clk`` (300 ps and
+8 ps on ``ring_clk``), the figures of the requirements. Neither the
+constraints nor the specification divide them further. The tree inside
+the macro is propagated and derated by 5% early and late at sign-off, so
+the uncertainty covers only what the views do not hold, which is the
+variation of the clock that the chip delivers to the ``clk`` pin. With
+0.2 ps of setup margin the chip's clock must keep its period jitter at the
+pin, from one rising edge to the next, within 27 ps, and nothing is left
+for more. Jitter does not act on a same-edge hold check, so the 8 ps of
+hold uncertainty is plain margin.
 
 The sign-off hold reports of run full4 list the ten thinnest paths at
 each corner. None of them crosses the macro's edge: all run between the
@@ -107,3 +183,255 @@ Port ``eq_data[92]`` into ``in_data[92]``                                  36.4 
 The port paths keep at least 12.0 ps of hold at every corner; a chip-level
 check should still read the hold of the ``eq_data`` inputs in flat timing
 with the chip's clock tree at every corner.
+
+6. Pin positions
+================
+
+Signal pins are on M4 on the west and east edges and on M5 on the north
+edge. The tables below are written by ``scripts/pin_table.py`` from the
+LEF of the final layout (``make integration-tables`` after ``make views``).
+
+.. begin pin tables
+
+.. Generated by scripts/pin_table.py from the LEF of the final layout (186.624 x 118.26 um);
+   run it again after any change of pins rather than editing these tables.
+
+The equalizer pins are placed as follows, offsets counted from the south
+edge to the pin centre.
+
+====  ====================  ====  ==========  =========  ==============  =====
+Lane  Bits                  Edge  First (um)  Last (um)  Pitch (um)      Layer
+====  ====================  ====  ==========  =========  ==============  =====
+0     ``eq_data[7:0]``      west  2.364       5.484      0.432 to 0.480  M4
+1     ``eq_data[15:8]``     west  5.964       9.036      0.432 to 0.480  M4
+2     ``eq_data[23:16]``    west  9.516       12.636     0.432 to 0.480  M4
+3     ``eq_data[31:24]``    west  13.068      16.188     0.432 to 0.480  M4
+4     ``eq_data[39:32]``    west  16.620      19.740     0.432 to 0.480  M4
+5     ``eq_data[47:40]``    west  20.172      23.292     0.432 to 0.480  M4
+6     ``eq_data[55:48]``    west  23.724      26.844     0.432 to 0.480  M4
+7     ``eq_data[63:56]``    west  27.324      30.444     0.432 to 0.480  M4
+8     ``eq_data[71:64]``    west  30.876      33.996     0.432 to 0.480  M4
+9     ``eq_data[79:72]``    west  34.428      37.548     0.432 to 0.480  M4
+10    ``eq_data[87:80]``    west  37.980      41.100     0.432 to 0.480  M4
+11    ``eq_data[95:88]``    west  41.532      44.652     0.432 to 0.480  M4
+12    ``eq_data[103:96]``   west  45.132      48.204     0.432 to 0.480  M4
+13    ``eq_data[111:104]``  west  48.684      51.804     0.432 to 0.480  M4
+14    ``eq_data[119:112]``  west  52.236      55.356     0.432 to 0.480  M4
+15    ``eq_data[127:120]``  west  55.788      58.908     0.432 to 0.480  M4
+16    ``eq_data[135:128]``  west  59.340      62.460     0.432 to 0.480  M4
+17    ``eq_data[143:136]``  west  62.892      66.012     0.432 to 0.480  M4
+18    ``eq_data[151:144]``  west  66.492      69.612     0.432 to 0.480  M4
+19    ``eq_data[159:152]``  west  70.044      73.164     0.432 to 0.480  M4
+20    ``eq_data[167:160]``  west  73.596      76.716     0.432 to 0.480  M4
+21    ``eq_data[175:168]``  west  77.148      80.268     0.432 to 0.480  M4
+22    ``eq_data[183:176]``  west  80.700      83.820     0.432 to 0.480  M4
+23    ``eq_data[191:184]``  west  84.300      87.372     0.432 to 0.480  M4
+24    ``eq_data[199:192]``  west  87.852      90.972     0.432 to 0.480  M4
+25    ``eq_data[207:200]``  west  91.404      94.524     0.432 to 0.480  M4
+26    ``eq_data[215:208]``  west  94.956      98.076     0.432 to 0.480  M4
+27    ``eq_data[223:216]``  west  98.508      101.628    0.432 to 0.480  M4
+28    ``eq_data[231:224]``  west  102.060     105.180    0.432 to 0.480  M4
+29    ``eq_data[239:232]``  west  105.660     108.780    0.432 to 0.480  M4
+30    ``eq_data[247:240]``  west  109.212     112.332    0.432 to 0.480  M4
+31    ``eq_data[255:248]``  west  112.764     115.884    0.432 to 0.480  M4
+.     ``eq_valid``          west  59.148      59.148     .               M4
+====  ====================  ====  ==========  =========  ==============  =====
+
+The FEC pins are placed as follows, offsets counted from the south edge.
+
+====  =====================  ====  ==========  =========  ==============  =====
+Lane  Bits                   Edge  First (um)  Last (um)  Pitch (um)      Layer
+====  =====================  ====  ==========  =========  ==============  =====
+0     ``fec_data[11:0]``     east  2.316       5.580      0.288 to 0.336  M4
+1     ``fec_data[23:12]``    east  5.868       9.132      0.288 to 0.336  M4
+2     ``fec_data[35:24]``    east  9.420       12.684     0.288 to 0.336  M4
+3     ``fec_data[47:36]``    east  12.972      16.236     0.288 to 0.336  M4
+4     ``fec_data[59:48]``    east  16.572      19.836     0.288 to 0.336  M4
+5     ``fec_data[71:60]``    east  20.124      23.388     0.288 to 0.336  M4
+6     ``fec_data[83:72]``    east  23.676      26.940     0.288 to 0.336  M4
+7     ``fec_data[95:84]``    east  27.228      30.492     0.288 to 0.336  M4
+8     ``fec_data[107:96]``   east  30.780      34.044     0.288 to 0.336  M4
+9     ``fec_data[119:108]``  east  34.332      37.596     0.288 to 0.336  M4
+10    ``fec_data[131:120]``  east  37.932      41.196     0.288 to 0.336  M4
+11    ``fec_data[143:132]``  east  41.484      44.748     0.288 to 0.336  M4
+12    ``fec_data[155:144]``  east  45.036      48.300     0.288 to 0.336  M4
+13    ``fec_data[167:156]``  east  48.588      51.852     0.288 to 0.336  M4
+14    ``fec_data[179:168]``  east  52.140      55.404     0.288 to 0.336  M4
+15    ``fec_data[191:180]``  east  55.740      59.004     0.288 to 0.336  M4
+16    ``fec_data[203:192]``  east  59.292      62.556     0.288 to 0.336  M4
+17    ``fec_data[215:204]``  east  62.844      66.108     0.288 to 0.336  M4
+18    ``fec_data[227:216]``  east  66.396      69.660     0.288 to 0.336  M4
+19    ``fec_data[239:228]``  east  69.948      73.212     0.288 to 0.336  M4
+20    ``fec_data[251:240]``  east  73.500      76.764     0.288 to 0.336  M4
+21    ``fec_data[263:252]``  east  77.100      80.364     0.288 to 0.336  M4
+22    ``fec_data[275:264]``  east  80.652      83.916     0.288 to 0.336  M4
+23    ``fec_data[287:276]``  east  84.204      87.468     0.288 to 0.336  M4
+24    ``fec_data[299:288]``  east  87.756      91.020     0.288 to 0.336  M4
+25    ``fec_data[311:300]``  east  91.308      94.572     0.288 to 0.336  M4
+26    ``fec_data[323:312]``  east  94.908      98.172     0.288 to 0.336  M4
+27    ``fec_data[335:324]``  east  98.460      101.724    0.288 to 0.336  M4
+28    ``fec_data[347:336]``  east  102.012     105.276    0.288 to 0.336  M4
+29    ``fec_data[359:348]``  east  105.564     108.828    0.288 to 0.336  M4
+30    ``fec_data[371:360]``  east  109.116     112.380    0.288 to 0.336  M4
+31    ``fec_data[383:372]``  east  112.668     115.932    0.288 to 0.336  M4
+.     ``fec_valid``          east  59.148      59.148     .               M4
+====  =====================  ====  ==========  =========  ==============  =====
+
+The north edge pins are placed as follows, offsets counted from the west
+edge.
+
+==================  =====  ==========  =========  ================  =====
+Bits                Edge   First (um)  Last (um)  Pitch (um)        Layer
+==================  =====  ==========  =========  ================  =====
+``scan_in[15:0]``   north  4.812       179.772    11.520 to 11.808  M5
+``scan_out[15:0]``  north  6.828       181.788    11.664            M5
+``scan_out[16]``    north  82.524      82.524     .                 M5
+``scan_in[16]``     north  83.724      83.724     .                 M5
+``ring_so``         north  84.924      84.924     .                 M5
+``ring_update``     north  86.124      86.124     .                 M5
+``ring_capture``    north  87.324      87.324     .                 M5
+``ring_shift``      north  89.004      89.004     .                 M5
+``ring_si``         north  89.724      89.724     .                 M5
+``ring_rst_n``      north  90.924      90.924     .                 M5
+``ring_clk``        north  92.124      92.124     .                 M5
+``clk``             north  93.324      93.324     .                 M5
+``rst_n``           north  94.524      94.524     .                 M5
+``test_mode``       north  95.724      95.724     .                 M5
+``scan_en``         north  96.924      96.924     .                 M5
+==================  =====  ==========  =========  ================  =====
+
+.. end pin tables
+
+7. Power
+========
+
+The following table gives the power of one instance at TT, from gate-level
+runs of the bench on the final netlist with its SPEF at the 889 ps period
+(``make power-ratios``, run full4). Full load is the ``workload`` run, half
+load ``half_first`` (a word in the first cycle of each block) and idle the
+``idle`` run with the loop held. Each figure is the mean over a window of
+steady operation that leaves out reset and pipeline fill (verification
+plan, section 7.4). The register files are an estimate from the planning
+figures of 2.0 mW for each 64x64 and 1.0 mW for each 32x46 macro, since
+their only Liberty view is typical and not characterised. Their clocks are
+never gated, so the estimate is taken at every load.
+
+=========  ================================  ==========  ==========  ==============  ==============  ==========
+Load       Run and window                    Dynamic     Leakage     Standard cells  Register files  Total
+                                                                                     (estimate)
+=========  ================================  ==========  ==========  ==============  ==============  ==========
+Full       ``workload``, 180 to 2,660 ns     49.06 mW    0.18 mW     49.25 mW        10.0 mW         59.2 mW
+Half       ``half_first``, 180 to 2,300 ns   28.18 mW    0.18 mW     28.36 mW        10.0 mW         38.4 mW
+Idle       ``idle``, 800 to 1,900 ns         3.17 mW     0.31 mW     3.48 mW         10.0 mW         13.5 mW
+=========  ================================  ==========  ==========  ==============  ==============  ==========
+
+The sign-off power check of run full4 reads 95.9 mW. The following table
+compares it group by group with the project's figure. The middle column is
+the project's session (kit Liberty, flow SPEF, the constraints' clocks)
+fed with the activity that the sign-off check computed, read once for this
+comparison.
+
+==================================  ==================  ====================  =======================
+Group                               Sign-off check      Project session,      ``make power-ratios``
+                                                        sign-off activity
+==================================  ==================  ====================  =======================
+Sequential                          11.98 mW            11.98 mW              12.17 mW
+Combinational                       28.88 mW            28.87 mW              29.61 mW
+Clock network                       7.41 mW             7.41 mW               7.46 mW
+Standard cells                      48.27 mW            48.26 mW              49.25 mW
+Register files, kit Liberty         37.60 mW            37.13 mW              not counted
+Register files, planning figures    10.00 mW            not counted           10.00 mW
+Total                               95.87 mW            85.38 mW              59.25 mW
+Activity window                     0 to 2,667.6 ns     0 to 2,667.6 ns       180 to 2,660 ns
+Parasitics                          sign-off's own      flow SPEF             flow SPEF
+==================================  ==================  ====================  =======================
+
+Two causes account for the difference. The sign-off check counts the
+register files twice: it adds the planning figures (10 mW) to what the
+macros' Liberty states, and the kit's placeholder Liberty gives each of the
+two clock pins 1.345 pJ an edge, about 6.05 mW a macro while the clock
+runs and 37.6 mW for the six, whatever the traffic. That figure describes
+no register file. The standard cells differ by 2.0% because the sign-off
+check averages its whole workload run (0 to 2,667.6 ns), reset, pipeline
+fill and the filling window included, while ``make power-ratios`` averages
+180 to 2,660 ns of steady traffic. Given the sign-off activity, the
+project's session reads 48.26 mW against the check's 48.27 mW, so the
+parasitics, the clock definitions and the grouping of cells change the
+figure by less than 0.1%. Both run at TT. The kit Liberty row differs by
+0.47 mW between the first two columns, which is the switching of the
+macros' read-data nets. The sign-off check counts it because it reads the
+macros' clocked arcs as combinational, and the project's figure leaves it
+out, so it belongs to the register files' estimate.
+
+The chip's power budget should take 59.2 mW an instance at full load, the
+standard cells over steady traffic and the register files at their
+planning figures, 474 mW for eight instances. The register files' part is
+an estimate until the chip has characterised views of them. Power was
+read at TT only, and leakage, 0.18 mW at TT, rises at a hot fast corner
+that was not run.
+
+8. Supply
+=========
+
+The supply pins are the M9 straps of each rail, which run north to south
+over the core. The following table gives them from the LEF of the final
+layout (``scripts/pin_table.py``), with x measured from the west edge to
+the strap centre.
+
+.. begin strap table
+
+.. Generated by scripts/pin_table.py from the LEF of the final layout.
+
+====  ======  ============  ===========  ==========  ==========  ================  =====
+Rail  Straps  First x (um)  Last x (um)  Pitch (um)  Width (um)  Extent in y (um)  Layer
+====  ======  ============  ===========  ==========  ==========  ================  =====
+VDD   33      8.360         181.160      5.400       2.000       2.151 to 116.109  M9
+VSS   33      11.060        183.860      5.400       2.000       2.151 to 116.109  M9
+====  ======  ============  ===========  ==========  ==========  ================  =====
+
+.. end strap table
+
+The sign-off IR analysis feeds each rail at 96 points of its M9 straps
+(sign-off configuration, ``power.sources``). They stand for 16 um
+flip-chip bumps on a staggered grid in four rows 28 um apart, eight a rail
+and each rail's bumps about 50 um apart, every bump feeding three straps
+of its rail at four points 4 um apart. The bumps are ideal sources in the
+analysis, so the drop is read at the cells. The following table gives each
+bump's centre and the worst static drop among the cells nearest to it,
+fill cells included, from the sign-off IR report of run full4
+(``scripts/ir_bumps.py``).
+
+.. begin bump table
+
+.. Generated by scripts/ir_bumps.py from outwash_cpr.toml and the sign-off IR report;
+   run it again after a new sign-off rather than editing this table.
+
+====  ===========  ===========  =====  =====  ==========  =========  ============
+Rail  Bump x (um)  Bump y (um)  Feeds  Cells  Worst (mV)  Worst (%)  At (um)
+====  ===========  ===========  =====  =====  ==========  =========  ============
+VDD   29.96        18.00        12     18603  11.2        1.60       42.8, 16.4
+VDD   116.36       18.00        12     23231  4.9         0.71       81.9, 6.2
+VDD   73.16        46.00        12     20415  15.1        2.16       60.9, 59.3
+VDD   159.56       46.00        12     30673  5.2         0.74       184.1, 15.9
+VDD   29.96        74.00        12     29396  11.9        1.70       42.8, 73.3
+VDD   116.36       74.00        12     26175  4.8         0.68       112.4, 113.1
+VDD   73.16        102.00       12     18213  10.5        1.50       89.1, 101.8
+VDD   159.56       102.00       12     20556  4.4         0.62       120.3, 115.3
+VSS   70.46        18.00        12     19668  13.7        1.96       42.8, 16.4
+VSS   156.86       18.00        12     23177  4.9         0.70       184.1, 43.2
+VSS   27.26        46.00        12     28775  6.9         0.98       48.5, 59.9
+VSS   113.66       46.00        12     24375  11.7        1.67       89.1, 44.8
+VSS   70.46        74.00        12     21214  16.7        2.38       60.9, 58.5
+VSS   156.86       74.00        12     31453  6.0         0.85       184.3, 64.3
+VSS   27.26        102.00       12     19151  5.2         0.74       31.0, 79.9
+VSS   113.66       102.00       12     19449  11.1        1.59       89.1, 101.8
+====  ===========  ===========  =====  =====  ==========  =========  ============
+
+.. end bump table
+
+The worst drop is 15.1 mV (2.16%) on VDD and 16.7 mV (2.38%) on VSS, both
+at the sum RAM ``u_window.u_sum_ram`` in the centre band, against a limit
+of 3% a rail. The analysis ran at the sign-off power of 95.9 mW, which
+counts the register files twice (section 7), so the drop at the budget
+figure is lower. Bumps placed elsewhere need the analysis run again, and
+the chip's own drop up to the bumps adds to these figures.
