@@ -153,7 +153,7 @@ sign-off port skew against a limit of 44.45 ps.
 Setup inside the macro has 0.2 ps to spare at SS and hold 8.2 ps at FF,
 both read by the sign-off command on the extracted layout. The constraints
 set 27 ps of setup and 8 ps of hold uncertainty on ``clk`` (300 ps and
-8 ps on ``ring_clk``), the figures of the requirements. Neither the
+8 ps on ``ring_clk``), as the locked sign-off limits require. Neither the
 constraints nor the specification divide them further. The tree inside
 the macro is propagated and derated by 5% early and late at sign-off, so
 the uncertainty covers only what the views do not hold, which is the

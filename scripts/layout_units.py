@@ -157,29 +157,26 @@ def draw(die, places, sizes, shown, image, width):
             continue
         if master not in sizes:
             sys.exit(f'layout_units: no LEF size for {master}')
-        w, h = sizes[master]
+        size_x, size_y = sizes[master]
         if master.startswith('fakeregfile'):
-            top.shapes(macro_layer).insert(to_box(x, y, x + w, y + h))
+            top.shapes(macro_layer).insert(to_box(x, y, x + size_x, y + size_y))
             continue
         unit = shown.get(name)
         if unit is None:
             sys.exit(f'layout_units: {name} is placed but missing from the netlist')
         counts[unit] += 1
-        top.shapes(layers[unit]).insert(to_box(x, y, x + w, y + h))
+        top.shapes(layers[unit]).insert(to_box(x, y, x + size_x, y + size_y))
     top.shapes(outline).insert(to_box(*die))
 
     # Legend to the right of the die
     generator = db.TextGenerator.default_generator()
     left, row = die[2] + 6, 5.6
-    for index, (unit, label, _) in enumerate(UNITS):
+    entries = [(layers[unit], label) for unit, label, _ in UNITS] + [(macro_layer, 'Register file macros')]
+    for index, (layer, label) in enumerate(entries):
         y = die[3] - 6 - index * row * 1.6
-        top.shapes(layers[unit]).insert(to_box(left, y - row, left + row, y))
+        top.shapes(layer).insert(to_box(left, y - row, left + row, y))
         text = generator.text(label, 0.001, row * 0.75 / generator.dheight())
         top.shapes(text_layer).insert(text.moved(round((left + row * 1.5) * 1000), round((y - row * 0.9) * 1000)))
-    y = die[3] - 6 - len(UNITS) * row * 1.6
-    top.shapes(macro_layer).insert(to_box(left, y - row, left + row, y))
-    text = generator.text('Register file macros', 0.001, row * 0.75 / generator.dheight())
-    top.shapes(text_layer).insert(text.moved(round((left + row * 1.5) * 1000), round((y - row * 0.9) * 1000)))
 
     view = lay.LayoutView()
     view.set_config('background-color', '#ffffff')
