@@ -190,6 +190,8 @@ with the chip's clock tree at every corner.
 Signal pins are on M4 on the west and east edges and on M5 on the north
 edge. The tables below are written by ``scripts/pin_table.py`` from the
 LEF of the final layout (``make integration-tables`` after ``make views``).
+First and last give the pin centres of the lowest and the highest bit of
+each range, and the pitch is the spacing between neighbouring bits.
 
 .. begin pin tables
 
