@@ -29,7 +29,7 @@ CHECK = FLOW_SDC=$(CURDIR)/flow/constraints/outwash_cpr.sdc RESULTS_DIR=$(RESULT
 .PHONY: cases bench synth floorplan place cts route final eco views signoff \
         ci-place early check-floorplan check-layout check-netlist check-loop-latency \
         project-checks unit-sizes clean-flow test picture scan-sim reset-sim power-ratios \
-        $(addprefix stage-,$(STAGES))
+        port-clocks integration-tables units-picture $(addprefix stage-,$(STAGES))
 
 #==============================================================================
 # Model and bench
@@ -208,6 +208,22 @@ for corner in slow fast; do \
 done
 endef
 
+# Clock arrival at the port registers, one corner a session
+port-clocks:
+	for corner in SS TT FF; do \
+	  CORNER=$$corner DATABASE=$(GATE_DB) SPEF=$(GATE_SPEF) $(CHECK) scripts/port_clocks.tcl \
+	    > $(BUILD)/port_clocks_$$corner.log 2>&1 || exit 1; \
+	  grep 'port_clocks:\|worst slack' $(BUILD)/port_clocks_$$corner.log; \
+	done
+
+# Generated tables of the integration notes, from the views and the last
+# sign-off run
+SIGNOFF_OUT ?= $(BUILD)/signoff/outwash_cpr
+
+integration-tables:
+	python3 scripts/pin_table.py $(VIEWS)/outwash_cpr.lef --update doc/integration.rst
+	python3 scripts/ir_bumps.py $(CONFIG) $(SIGNOFF_OUT)/ir --update doc/integration.rst
+
 #==============================================================================
 # Sign-off and floorplan checks
 #==============================================================================
@@ -355,3 +371,10 @@ test:
 # README picture, halved from the placed layout that the place target draws
 picture:
 	python3 scripts/png_half.py $(BUILD)/outwash_cpr_placed.png runs/outwash_cpr_placed.png
+
+# Final layout coloured by unit, drawn by KLayout's Python module
+PYTHON_EXE ?= python3
+
+units-picture:
+	$(PYTHON_EXE) scripts/layout_units.py --def $(RESULTS)/6_final.def --netlist $(RESULTS)/6_final.v \
+	  --output runs/outwash_cpr_units.png
