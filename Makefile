@@ -231,10 +231,12 @@ integration-tables:
 # Every stage whose inputs changed is built first, up to the views. Then the
 # sign-off command runs every check in both modes at every corner, and the
 # project's own checks run after it even when it fails; either failure fails
-# the target. RECORD=1 writes runs/signoff.csv from this run.
+# the target. RECORD=1 writes runs/signoff.csv from this run, and RELEASE=1
+# applies the release bars, under which an open item fails; the two go in
+# runs of their own.
 signoff: views
 	status=0; \
-	signoff run $(CONFIG) -j $(CORES) $(if $(RECORD),--record) || status=1; \
+	signoff run $(CONFIG) -j $(CORES) $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
 
