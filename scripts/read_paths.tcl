@@ -64,6 +64,14 @@ sta::set_gated_clk_checks_enabled 1
 read_spef $parasitics
 puts [format "read_paths: %s, worst setup %.2f ps" $corner [expr {[sta::worst_slack_cmd max] * 1e12}]]
 
+set slacks [lmap path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+  -path_group clk -slack_max 50] { get_property $path slack }]
+set line "read_paths: clk endpoints under"
+foreach limit {10 20 25 30 50} {
+  append line " $limit ps [llength [lmap slack $slacks { expr {$slack < $limit ? 1 : [continue]} }]],"
+}
+puts [string trimright $line ,]
+
 #==============================================================================
 # Helpers
 #==============================================================================
