@@ -9,7 +9,10 @@ set views    $::env(VIEWS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set suffix   [dict get {slow SS fast FF} $corner]
 
-foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${suffix}_nldm_2*.lib*] {
+# The kit ships a second SIMPLE_RVT_FF library (250407) beside 211120.
+# Sign-off reads only the older one, and so do the views.
+set libraries [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${suffix}_nldm_2*.lib*]
+foreach library [lsearch -all -inline -not -glob $libraries *_250407.*] {
   read_liberty $library
 }
 foreach name {fakeregfile_64x64 fakeregfile_32x46} {
