@@ -133,13 +133,17 @@ ci-place: floorplan
 
 # Views are written from the final database as it stands (after make eco).
 views:
-	mkdir -p $(VIEWS)
+	mkdir -p $(VIEWS) $(LOGS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/outwash_cpr.gds
 	cp $(RESULTS)/6_final.v   $(VIEWS)/outwash_cpr.v
-	cp flow/constraints/outwash_cpr.sdc $(VIEWS)/outwash_cpr.sdc
+	rm -f $(VIEWS)/outwash_cpr.sdc
 	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner VIEWS=$(VIEWS) $(CHECK) flow/scripts/write_views.tcl \
+	  VIEW_CORNER=$$corner VIEWS=$(VIEWS) $(CHECK) -threads 4 flow/scripts/write_views.tcl \
 	    > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode VIEWS=$(VIEWS) LOGS=$(LOGS) $(CHECK) -threads 4 flow/scripts/write_view_sdc.tcl \
+	    > $(LOGS)/view_sdc_$$mode.log 2>&1 || exit 1; \
 	done
 
 #==============================================================================
