@@ -132,6 +132,7 @@ ci-place: floorplan
 #==============================================================================
 
 # Views are written from the final database as it stands (after make eco).
+# Each mode's SDC is then read alone with the view netlist.
 views:
 	mkdir -p $(VIEWS) $(LOGS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/outwash_cpr.gds
@@ -144,6 +145,10 @@ views:
 	for mode in func shift; do \
 	  VIEW_MODE=$$mode VIEWS=$(VIEWS) LOGS=$(LOGS) $(CHECK) -threads 4 flow/scripts/write_view_sdc.tcl \
 	    > $(LOGS)/view_sdc_$$mode.log 2>&1 || exit 1; \
+	  VIEW_MODE=$$mode VIEWS=$(VIEWS) LOGS=$(LOGS) FLOW_HOME=$(FLOW_HOME) \
+	    sta -no_splash -threads 4 -exit scripts/check_views.tcl > $(LOGS)/check_views_$$mode.log 2>&1; \
+	  grep -q "check_views: $$mode: 0 misses" $(LOGS)/check_views_$$mode.log \
+	    || { grep -E '^(MISS|Error)' $(LOGS)/check_views_$$mode.log; exit 1; }; \
 	done
 
 #==============================================================================
