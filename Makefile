@@ -132,7 +132,8 @@ ci-place: floorplan
 #==============================================================================
 
 # Views are written from the final database as it stands (after make eco).
-# Each mode's SDC is then read alone with the view netlist.
+# Each mode's SDC is then read alone with the view netlist, and the LEF is
+# held to the floorplan's pin sides.
 views:
 	mkdir -p $(VIEWS) $(LOGS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/outwash_cpr.gds
@@ -150,6 +151,8 @@ views:
 	  grep -q "check_views: $$mode: 0 misses" $(LOGS)/check_views_$$mode.log \
 	    || { grep -E '^(MISS|Error)' $(LOGS)/check_views_$$mode.log; exit 1; }; \
 	done
+	python3 scripts/lef_summary.py $(VIEWS)/outwash_cpr.lef > $(LOGS)/lef_summary.log; \
+	  status=$$?; cat $(LOGS)/lef_summary.log; exit $$status
 
 #==============================================================================
 # Sign-off and floorplan checks
