@@ -19,6 +19,30 @@ clock-to-output arc was 37.3 ps longer at SS and 15.7 ps longer at FF
 (``fec_valid``, run full3), which would read hold on the macro's outputs that
 much better than flat timing.
 
+1.1 Constraint views
+--------------------
+
+``outwash_cpr_func.sdc`` and ``outwash_cpr_shift.sdc`` hold the block's
+constraints as sign-off reads them in each mode, in ps and fF, and can be
+read with the view netlist and SPEF alone. The port budgets count from the
+clock arrival at one register of the block (``-reference_pin``). The
+following table lists what the chip replaces.
+
+=================  =================================================  ====================================
+Constraint         In the views                                       At chip level
+=================  =================================================  ====================================
+Input drivers      ``BUFx2_ASAP7_75t_L`` on every input, ``clk`` too  The chip's drivers and clock tree
+Output loads       5 fF on every output                               The FEC inputs and their wiring
+Port delays        Equalizer 400 ps and FEC 355 ps in func, 5 ns in   None, since the paths are timed from
+                   shift, ring and scan ports 5 ns, minimum 0 each    the neighbours' registers
+=================  =================================================  ====================================
+
+Clocks, uncertainty, derates, case analysis and the exceptions inside the
+block are kept. Note that the Liberty views carry no derate and assume
+an ideal edge at ``clk``, so on run full4 they read the equalizer
+inputs' hold 30.3 ps better at SS and 13.9 ps better at FF than flat timing,
+and hold no setup check for ``scan_in[15:0]``.
+
 2. Equalizer side
 =================
 
