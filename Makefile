@@ -57,7 +57,8 @@ STAMPS  = $(RESULTS)/stamps
 
 RTL_SOURCES := $(filter-out rtl/models/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/cut_pins.tcl
-FLOW_HOOKS  := $(filter-out $(ECO_SCRIPTS) flow/scripts/write_views.tcl,$(wildcard flow/scripts/*.tcl))
+VIEW_SCRIPTS := flow/scripts/write_views.tcl flow/scripts/write_view_sdc.tcl
+FLOW_HOOKS  := $(filter-out $(ECO_SCRIPTS) $(VIEW_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 FLOW_VARS    = VARIANT=$(VARIANT) PHASE_BITS=$(PHASE_BITS) CORES=$(CORES) DONT_USE=$(DONT_USE) \
   FLOW_HOME=$(FLOW_HOME) FLOW_ARGS=$(FLOW_ARGS)
 
@@ -69,7 +70,7 @@ cts_INPUTS       := $(FLOW_HOOKS)
 route_INPUTS     := $(FLOW_HOOKS)
 final_INPUTS     := $(FLOW_HOOKS)
 eco_INPUTS       := $(ECO_SCRIPTS) flow/scripts/connect_fill.tcl flow/scripts/check_stage.tcl
-views_INPUTS     := flow/scripts/write_views.tcl flow/constraints/outwash_cpr.sdc
+views_INPUTS     := $(VIEW_SCRIPTS) flow/constraints/outwash_cpr.sdc scripts/check_views.tcl scripts/lef_summary.py
 
 # Stage chain
 # Each target builds every stage up to its own; a stage whose inputs are
@@ -196,16 +197,28 @@ ci-place: floorplan
 # Views
 #==============================================================================
 
-# Views are written from the final database after the ECO.
+# Views are written from the final database after the ECO. Each mode's SDC
+# is then read alone with the view netlist, and the LEF is held to the
+# floorplan's pin sides.
 define stage_views
-mkdir -p $(VIEWS)
+mkdir -p $(VIEWS) $(LOGS)
 cp $(RESULTS)/6_final.gds $(VIEWS)/outwash_cpr.gds
 cp $(RESULTS)/6_final.v   $(VIEWS)/outwash_cpr.v
-cp flow/constraints/outwash_cpr.sdc $(VIEWS)/outwash_cpr.sdc
+rm -f $(VIEWS)/outwash_cpr.sdc
 for corner in slow fast; do \
-  VIEW_CORNER=$$corner VIEWS=$(VIEWS) $(CHECK) flow/scripts/write_views.tcl \
+  VIEW_CORNER=$$corner VIEWS=$(VIEWS) $(CHECK) -threads 4 flow/scripts/write_views.tcl \
     > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
 done
+for mode in func shift; do \
+  VIEW_MODE=$$mode VIEWS=$(VIEWS) LOGS=$(LOGS) $(CHECK) -threads 4 flow/scripts/write_view_sdc.tcl \
+    > $(LOGS)/view_sdc_$$mode.log 2>&1 || exit 1; \
+  VIEW_MODE=$$mode VIEWS=$(VIEWS) LOGS=$(LOGS) FLOW_HOME=$(FLOW_HOME) \
+    sta -no_splash -threads 4 -exit scripts/check_views.tcl > $(LOGS)/check_views_$$mode.log 2>&1; \
+  grep -q "check_views: $$mode: 0 misses" $(LOGS)/check_views_$$mode.log \
+    || { grep -E '^(MISS|Error)' $(LOGS)/check_views_$$mode.log; exit 1; }; \
+done
+python3 scripts/lef_summary.py $(VIEWS)/outwash_cpr.lef > $(LOGS)/lef_summary.log; \
+  status=$$?; cat $(LOGS)/lef_summary.log; exit $$status
 endef
 
 # Clock arrival at the port registers, one corner a session
