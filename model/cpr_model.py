@@ -2,6 +2,7 @@
 # cpr_model.py  Cycle-accurate reference model of outwash_cpr
 # =============================================================================
 
+import copy
 import math
 
 # -----------------------------------------------------------------------------
@@ -663,34 +664,48 @@ class Result:
     pass
 
 
-def simulate(clk_lines, ring_lines, phase_bits=8, estimator=None, thresholds=None):
-    """Run both domains.
+class Simulation:
+    """Both domains, advanced edge by edge on the bench edge times.
 
-    clk_lines: (rst_n, eq_valid, 32 lane bytes) for each clk edge.
-    ring_lines: (ring_rst_n, ring_si, ring_shift, ring_capture, ring_update)
-    for each ring edge. Returns per-edge outputs, None where unknown.
+    The lines are read as each edge is reached, so a test can still change
+    the stimulus after the simulated time. The crossing registers are kept
+    for every edge (main: status_req, ack; ring: req, status_ack, shadow).
     """
-    tables = Tables(phase_bits, thresholds)
-    main = MainDomain(tables, estimator)
-    ring = RingDomain()
 
-    result = Result()
-    result.fec = []
-    result.so = []
-    result.f_reg = []
-    result.estimate = []
-    result.epoch = []
-    result.edge = []
-    result.active = []
-    result.ring_cfg = []
-    result.integrator = []
-    result.phase_bits = phase_bits
+    def __init__(self, clk_lines, ring_lines, phase_bits=8, estimator=None, thresholds=None):
+        self.clk_lines = clk_lines
+        self.ring_lines = ring_lines
+        self.main = MainDomain(Tables(phase_bits, thresholds), estimator)
+        self.ring = RingDomain()
+        self.k = 0
+        self.m = 0
 
-    k = 0
-    m = 0
-    while k < len(clk_lines) or m < len(ring_lines):
-        t_clk = clk_time(k) if k < len(clk_lines) else None
-        t_ring = ring_time(m) if m < len(ring_lines) else None
+        result = Result()
+        result.fec = []
+        result.so = []
+        result.f_reg = []
+        result.estimate = []
+        result.epoch = []
+        result.edge = []
+        result.active = []
+        result.ring_cfg = []
+        result.integrator = []
+        result.status_req = []
+        result.ack = []
+        result.ring_req = []
+        result.status_ack = []
+        result.shadow = []
+        result.phase_bits = phase_bits
+        self.result = result
+
+    def advance(self):
+        main = self.main
+        ring = self.ring
+        result = self.result
+        k = self.k
+        m = self.m
+        t_clk = clk_time(k) if k < len(self.clk_lines) else None
+        t_ring = ring_time(m) if m < len(self.ring_lines) else None
         do_clk = t_clk is not None and (t_ring is None or t_clk <= t_ring)
         do_ring = t_ring is not None and (t_clk is None or t_ring <= t_clk)
 
@@ -699,7 +714,7 @@ def simulate(clk_lines, ring_lines, phase_bits=8, estimator=None, thresholds=Non
         ring_view = ring.exported()
 
         if do_clk:
-            rst_n, valid, data = clk_lines[k]
+            rst_n, valid, data = self.clk_lines[k]
             main.clock(rst_n, valid, data, ring_view)
             if main.known:
                 result.fec.append((main.fec_valid, main.fec_data))
@@ -715,17 +730,65 @@ def simulate(clk_lines, ring_lines, phase_bits=8, estimator=None, thresholds=Non
                 result.active.append(None)
             result.epoch.append(main.epoch if main.known else None)
             result.edge.append(main.n if (main.known and not main.in_reset) else None)
-            k += 1
+            result.status_req.append(main.status_req)
+            result.ack.append(main.ack)
+            self.k += 1
         if do_ring:
-            ring.clock(m, ring_lines[m], main_view)
+            ring.clock(m, self.ring_lines[m], main_view)
             result.so.append(ring.so)
             result.ring_cfg.append(ring.cfg)
-            m += 1
+            result.ring_req.append(ring.req)
+            result.status_ack.append(ring.status_ack)
+            result.shadow.append(ring.shadow)
+            self.m += 1
 
-    result.phi = main.phi if main.known and not main.in_reset else []
-    result.events = main.events
-    result.sends = ring.sends
-    return result
+    def run_to(self, time):
+        """Take every edge at or before the given time in ps."""
+        while True:
+            t_clk = clk_time(self.k) if self.k < len(self.clk_lines) else None
+            t_ring = ring_time(self.m) if self.m < len(self.ring_lines) else None
+            following = min(t for t in (t_clk, t_ring, time + 1) if t is not None)
+            if following > time:
+                return self.result
+            self.advance()
+
+    def probe(self, time):
+        """Crossing traces up to the given time, from a copy of the state.
+
+        The handshakes do not depend on the datapath, so the copy leaves it
+        out and shares the memories and histories, which it never touches.
+        """
+        other = copy.copy(self)
+        other.main = copy.copy(self.main)
+        other.main.datapath = lambda n, valid, data: None
+        other.main.active_after = []
+        other.ring = copy.copy(self.ring)
+        other.ring.sends = []
+        other.result = Result()
+        for name in ('fec', 'so', 'f_reg', 'estimate', 'epoch', 'edge', 'active', 'ring_cfg',
+                     'integrator', 'status_req', 'ack', 'ring_req', 'status_ack', 'shadow'):
+            setattr(other.result, name, [None] * len(getattr(self.result, name)))
+        return other.run_to(time)
+
+    def finish(self):
+        while self.k < len(self.clk_lines) or self.m < len(self.ring_lines):
+            self.advance()
+        result = self.result
+        main = self.main
+        result.phi = main.phi if main.known and not main.in_reset else []
+        result.events = main.events
+        result.sends = self.ring.sends
+        return result
+
+
+def simulate(clk_lines, ring_lines, phase_bits=8, estimator=None, thresholds=None):
+    """Run both domains.
+
+    clk_lines: (rst_n, eq_valid, 32 lane bytes) for each clk edge.
+    ring_lines: (ring_rst_n, ring_si, ring_shift, ring_capture, ring_update)
+    for each ring edge. Returns per-edge outputs, None where unknown.
+    """
+    return Simulation(clk_lines, ring_lines, phase_bits, estimator, thresholds).finish()
 
 
 # -----------------------------------------------------------------------------

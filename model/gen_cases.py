@@ -83,6 +83,7 @@ class Case:
         self.ring = [[1, 0, 0, 0, 0] for _ in range(self.ring_edges)]
         self.ring_blocked = set()
         self.ring_used = set()
+        self.ring_in_reset = set()
         self.expect = None
 
         # both resets from the start of the run
@@ -178,13 +179,202 @@ class Case:
             self.set_ring(m + i, si=int(self.rng.integers(0, 2)), shift=1)
         return m + 40
 
+    def trim(self, clk_edges):
+        self.clk_edges = clk_edges
+        self.ring_edges = model.ring_edges_for(clk_edges)
+        del self.rst_n[clk_edges:], self.valid[clk_edges:], self.data[clk_edges:]
+        del self.ring[self.ring_edges:]
+
     # output
     def lines(self):
         for m in self.ring_used:
-            model.check(self.ring[m][0] == 1, 'ring operation inside a ring reset at %d' % m)
+            model.check(self.ring[m][0] == 1 or m in self.ring_in_reset,
+                        'ring operation inside a ring reset at %d' % m)
         clk = [(self.rst_n[k], self.valid[k], self.data[k]) for k in range(self.clk_edges)]
         ring = [tuple(line) for line in self.ring]
         return clk, ring
+
+
+# -----------------------------------------------------------------------------
+# Reset sweep
+# -----------------------------------------------------------------------------
+
+class ClockLines:
+
+    def __init__(self, case):
+        self.case = case
+
+    def __len__(self):
+        return self.case.clk_edges
+
+    def __getitem__(self, k):
+        case = self.case
+        return case.rst_n[k], case.valid[k], case.data[k]
+
+
+class RingLines:
+
+    def __init__(self, case):
+        self.case = case
+
+    def __len__(self):
+        return self.case.ring_edges
+
+    def __getitem__(self, m):
+        return tuple(self.case.ring[m])
+
+
+def rises(trace, first=0):
+    return [i for i in range(max(first, 1), len(trace)) if trace[i] == 1 and trace[i - 1] == 0]
+
+
+def falls(trace, first=0):
+    return [i for i in range(max(first, 1), len(trace)) if trace[i] == 0 and trace[i - 1] == 1]
+
+
+class Sweep:
+    """Minimum-length resets placed at each edge of a crossing transfer.
+
+    Points follow one another in one case. Each starts with a ring access
+    (a write for the configuration, a read for the status) whose capture
+    reads back the outcome of the point before, then puts one reset at its
+    place in the transfer. The model is advanced only up to the next
+    change of stimulus, and a copy of its crossings finds the transfer.
+    """
+
+    def __init__(self, case):
+        self.case = case
+        self.simulation = model.Simulation(ClockLines(case), RingLines(case))
+        self.points = []
+
+    def settle(self, m):
+        self.simulation.run_to(model.ring_time(m) - model.RING_PERIOD)
+
+    def new_config(self):
+        case = self.case
+        current = model.unpack_config(self.simulation.ring.cfg or model.DEFAULT_CONFIG)['window']
+        windows = [w for w in range(2, 21) if w != current]
+        return config(window=windows[int(case.rng.integers(len(windows)))],
+                      kp=int(case.rng.integers(1, 6)), ki=int(case.rng.integers(4, 10)))
+
+    # resets, by the edge at which each acts
+    def main_reset(self, k):
+        self.case.reset_main(k - 2)
+
+    def ring_reset(self, start):
+        case = self.case
+        for m in range(start, start + RING_RESET_EDGES):
+            if m in case.ring_used:
+                case.ring_in_reset.add(m)
+        noise = start + 2
+        if noise not in case.ring_used:
+            case.ring[noise][1:] = [int(x) for x in case.rng.integers(0, 2, 4)]
+            case.ring_in_reset.add(noise)
+        for m in range(start, start + RING_RESET_EDGES):
+            case.ring[m][0] = 0
+        for m in range(start + RING_RESET_EDGES, start + RING_RESET_EDGES + 3):
+            case.ring_blocked.add(m)
+            case.ring[m][1:] = [0, 0, 0, 0]
+        return start + RING_RESET_EDGES + 3
+
+    @staticmethod
+    def ring_line_beside(j):
+        """Ring line driven nearest to clk line j."""
+        drive = model.clk_time(j) - 445 - (model.RING_FIRST - 5000)
+        return (drive + model.RING_PERIOD // 2) // model.RING_PERIOD
+
+    def place(self, kind, k=None, ring_edge=None):
+        """One reset; returns the first ring edge free for the next access."""
+        if kind == 'main':
+            self.main_reset(k)
+            return Case.ring_after_clk(k) + 2
+        if kind == 'ring':
+            return self.ring_reset(ring_edge - 2)
+        start = self.ring_line_beside(k - 2)
+        self.main_reset(k)
+        return self.ring_reset(start)
+
+    # configuration transfer: ring_update to the request falling
+    def config_point(self, m, kind, offset, phase=None):
+        case = self.case
+        if phase is not None:
+            m += (phase - (m + 41)) % 4
+        self.settle(m)
+        word = self.new_config()
+        update = case.write(m, word)
+        trace = self.simulation.probe(model.ring_time(update + 8))
+        request_fall = falls(trace.ring_req, update)[0]
+        first = Case.clk_after_ring(update)
+        last = Case.clk_after_ring(request_fall) + 2
+        span = (first - 1, last)
+        if kind == 'ring':
+            ring_edge = update + offset
+            free = self.place(kind, ring_edge=ring_edge)
+            where = ring_edge
+        else:
+            k = first - 1 + offset
+            if k > last:
+                return None
+            free = self.place(kind, k=k)
+            where = k
+        self.points.append({'transfer': 'config', 'kind': kind, 'offset': offset, 'at': where,
+                            'update': update, 'span': span, 'request_fall': request_fall,
+                            'word': word, 'capture': m})
+        return max(free, update + 6)
+
+    # status transfer: the status request rising to its fall
+    def status_point(self, m, kind, offset):
+        case = self.case
+        self.settle(m)
+        free = case.read(m)
+        trace = self.simulation.probe(model.ring_time(free + 24))
+        loads = [edge for edge in rises(trace.status_ack, free) if edge - 4 >= free]
+        load = loads[0]
+        rise = [k for k in rises(trace.status_req) if Case.ring_after_clk(k) <= load][-1]
+        fall = falls(trace.status_req, rise)[0]
+        span = (rise - 1, fall + 1)
+        if kind == 'ring':
+            ring_edge = load - 2 + offset
+            free = self.place(kind, ring_edge=ring_edge)
+            where = ring_edge
+        else:
+            k = rise - 1 + offset
+            if k > fall + 1:
+                return None
+            free = self.place(kind, k=k)
+            where = k
+        self.points.append({'transfer': 'status', 'kind': kind, 'offset': offset, 'at': where,
+                            'load': load, 'span': span, 'capture': m})
+        return free
+
+    def config_sweep(self, m, kind):
+        if kind == 'ring':
+            for phase in range(4):
+                for offset in range(5):
+                    m = self.config_point(m, kind, offset, phase)
+            return m
+        offset = 0
+        while True:
+            following = self.config_point(m, kind, offset)
+            if following is None:
+                # the last write stays as a plain update
+                return m + 48
+            m = following
+            offset += 1
+
+    def status_sweep(self, m, kind):
+        if kind == 'ring':
+            for _ in range(4):
+                for offset in range(5):
+                    m = self.status_point(m, kind, offset)
+            return m
+        offset = 0
+        while True:
+            following = self.status_point(m, kind, offset)
+            if following is None:
+                return m + 48
+            m = following
+            offset += 1
 
 
 # -----------------------------------------------------------------------------
@@ -540,7 +730,7 @@ def case_phases():
 
 
 def case_resets():
-    case = Case('resets', 3450, 111)
+    case = Case('resets', 80000, 111)
     channel = Channel(211, offset_hz=10e6, linewidth_hz=100e3, noise=0.8)
 
     # main reset during the send of the first update
@@ -564,11 +754,51 @@ def case_resets():
     case.reset_main(Case.clk_after_ring(first + 6) + 5)
 
     case.traffic(case.first_edge, case.clk_edges, channel)
+    sweep = Sweep(case)
+    m = 320
+    m = status_race(sweep, m)
+    m = send_race(sweep, m)
+    for kind in ('main', 'ring'):
+        m = sweep.config_sweep(m, kind)
+        m = sweep.status_sweep(m, kind)
+    case.trim(Case.clk_after_ring(m + 10))
+    case.sweep = sweep
     return case
 
 
+def status_race(sweep, m):
+    """rst_n clears the status request one clk edge before the ring loads its shadow."""
+    case = sweep.case
+    sweep.settle(m)
+    free = case.read(m)
+    trace = sweep.simulation.probe(model.ring_time(free + 24))
+    load = [edge for edge in rises(trace.status_ack, free) if edge - 4 >= free][0]
+    k = Case.clk_after_ring(load) - 1
+    sweep.main_reset(k)
+    sweep.points.append({'transfer': 'status', 'kind': 'main', 'offset': None, 'at': k,
+                         'load': load, 'span': None, 'capture': m, 'name': 'st_race'})
+    return Case.ring_after_clk(k) + 1
+
+
+def send_race(sweep, m):
+    """A ring reset clears the request while the main domain, released just
+    after it, still sees the request and loads the send register."""
+    case = sweep.case
+    sweep.settle(m)
+    word = config(window=3, kp=1, ki=4)
+    start = Case.clk_after_ring(m) + 2
+    update = case.write(m, word)
+    ring_edge = update + 2
+    release = Case.clk_after_ring(ring_edge) - 2
+    case.reset_main(start, release - start)
+    sweep.ring_reset(ring_edge - 2)
+    sweep.points.append({'transfer': 'config', 'kind': 'ring', 'offset': None, 'at': ring_edge,
+                         'update': update, 'span': None, 'capture': m, 'name': 'send_race'})
+    return update + 60
+
+
 def case_resets_both():
-    case = Case('resets_both', 3700, 112)
+    case = Case('resets_both', 60000, 112)
     channel = Channel(212, offset_hz=12e6, linewidth_hz=100e3, noise=0.8)
     configs = [config(window=7, kp=2, ki=6), config(window=2, kp=4, ki=8, hold=1),
                config(window=16, kp=3, ki=5), config(window=11, kp=2, ki=7)]
@@ -593,6 +823,13 @@ def case_resets_both():
                         readback=False)
     case.reset_main(start, Case.clk_after_ring(update + 2) - start)
     case.traffic(case.first_edge, case.clk_edges, channel)
+
+    sweep = Sweep(case)
+    m = update + 20
+    m = sweep.config_sweep(m, 'both')
+    m = sweep.status_sweep(m, 'both')
+    case.trim(Case.clk_after_ring(m + 10))
+    case.sweep = sweep
     return case
 
 
@@ -657,6 +894,49 @@ def measure_latencies(phase_bits):
 
 
 # -----------------------------------------------------------------------------
+# Wrong predictions, to see the reset checks fail
+# -----------------------------------------------------------------------------
+
+def keep_through_reset(cls, method, names):
+    original = getattr(cls, method)
+
+    def kept(self, *args):
+        saved = {name: getattr(self, name, None) for name in names}
+        original(self, *args)
+        for name, value in saved.items():
+            if value is not None:
+                setattr(self, name, value)
+    setattr(cls, method, kept)
+
+
+def clear_status(cls):
+    original = cls.reset
+
+    def cleared(self):
+        original(self)
+        self.status_data = 0
+    cls.reset = cleared
+
+
+def no_resend(cls):
+    original = cls.step
+
+    def step(self, *args):
+        self.ready_s3 = self.ready_s2
+        original(self, *args)
+    cls.step = step
+
+
+WRONG = {
+    'no_resend': lambda: no_resend(model.RingDomain),
+    'status_cleared': lambda: clear_status(model.MainDomain),
+    'config_kept': lambda: keep_through_reset(model.MainDomain, 'reset', ('active', 'pend_copy')),
+    'ring_config_kept': lambda: keep_through_reset(model.RingDomain, 'clear', ('cfg',)),
+    'shadow_kept': lambda: keep_through_reset(model.RingDomain, 'clear', ('shadow',)),
+}
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
@@ -667,7 +947,13 @@ def main():
     parser.add_argument('--out', default=CASE_DIR)
     parser.add_argument('--latency', action='store_true',
                         help='print the modelled latencies and exit')
+    parser.add_argument('--wrong', choices=sorted(WRONG),
+                        help='write cases from a model with this reset rule broken')
     args = parser.parse_args()
+
+    if args.wrong:
+        model.check(os.path.abspath(args.out) != CASE_DIR, '--wrong needs an --out folder')
+        WRONG[args.wrong]()
 
     if args.latency:
         fixed, loop = measure_latencies(args.phase_bits)

@@ -10,8 +10,8 @@ module cpr_tb;
   // Limits
   // ===========================================================================
 
-  localparam int MAX_EDGES        = 8192;
-  localparam int MAX_RING_EDGES   = 1024;
+  localparam int MAX_EDGES        = 131072;
+  localparam int MAX_RING_EDGES   = 16384;
   localparam int LANES            = 32;
   localparam int LATENCY_BOUND    = 44;
   localparam int PERIOD_PS        = 889;
