@@ -691,6 +691,7 @@ class Simulation:
         result.ring_cfg = []
         result.integrator = []
         result.status_req = []
+        result.status_data = []
         result.ack = []
         result.ring_req = []
         result.status_ack = []
@@ -731,6 +732,7 @@ class Simulation:
             result.epoch.append(main.epoch if main.known else None)
             result.edge.append(main.n if (main.known and not main.in_reset) else None)
             result.status_req.append(main.status_req)
+            result.status_data.append(main.status_data)
             result.ack.append(main.ack)
             self.k += 1
         if do_ring:
@@ -766,7 +768,7 @@ class Simulation:
         other.ring.sends = []
         other.result = Result()
         for name in ('fec', 'so', 'f_reg', 'estimate', 'epoch', 'edge', 'active', 'ring_cfg',
-                     'integrator', 'status_req', 'ack', 'ring_req', 'status_ack', 'shadow'):
+                     'integrator', 'status_req', 'status_data', 'ack', 'ring_req', 'status_ack', 'shadow'):
             setattr(other.result, name, [None] * len(getattr(self.result, name)))
         return other.run_to(time)
 

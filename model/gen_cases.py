@@ -352,7 +352,7 @@ class Sweep:
             for phase in range(4):
                 for offset in range(5):
                     m = self.config_point(m, kind, offset, phase)
-            return m
+            return self.case.read(m)
         offset = 0
         while True:
             following = self.config_point(m, kind, offset)
@@ -367,7 +367,7 @@ class Sweep:
             for _ in range(4):
                 for offset in range(5):
                     m = self.status_point(m, kind, offset)
-            return m
+            return self.case.read(m)
         offset = 0
         while True:
             following = self.status_point(m, kind, offset)
@@ -630,22 +630,33 @@ def case_gains():
 
 
 def case_freq_step():
-    case = Case('freq_step', 3700, 108)
+    case = Case('freq_step', 7700, 108)
     channel = Channel(208, linewidth_hz=100e3, noise=0.8)
-    steps = [(case.first_edge, 40e6), (900, 95e6), (1300, 150e6), (1700, 205e6),
-             (2100, 260e6), (2500, 295e6), (2900, 240e6), (3300, 185e6)]
+
+    # up to the positive rail, then down across zero to the negative rail
+    offsets = [40e6, 95e6, 150e6, 205e6, 260e6, 295e6, 240e6, 185e6, 130e6, 75e6, 20e6,
+               -35e6, -90e6, -145e6, -200e6, -255e6, -295e6, -240e6]
+    steps = [(case.first_edge, offsets[0])] + [(500 + 400 * i, offset)
+                                                for i, offset in enumerate(offsets) if i]
     for (start, offset), (stop, _) in zip(steps, steps[1:] + [(case.clk_edges, 0)]):
         channel.offset_hz = offset
         case.traffic(start, stop, channel)
     case.write(case.first_ring, config(window=4, kp=1, ki=4), readback=False)
     case.read(242)
     case.read(289)
+    case.read(520)
+    case.read(630)
 
     def expect(result):
-        model.check(max(f for f in result.f_reg if f is not None) == 8191,
-                    'freq_step: frequency word never saturates')
-        model.check(max(i for i in result.integrator if i is not None) == (1 << 23) - 1,
-                    'freq_step: integrator never saturates')
+        frequency = [f for f in result.f_reg if f is not None]
+        integrator = [i for i in result.integrator if i is not None]
+        model.check(max(frequency) == 8191 and min(frequency) == -8192,
+                    'freq_step: frequency word misses a rail')
+        model.check(max(integrator) == (1 << 23) - 1 and min(integrator) == -(1 << 23),
+                    'freq_step: integrator misses a rail')
+        positive = frequency.index(8191)
+        model.check(any(f < 0 for f in frequency[positive:]) and frequency[-1] < 0,
+                    'freq_step: frequency word never crosses zero')
     case.expect = expect
     return case
 
@@ -894,7 +905,7 @@ def measure_latencies(phase_bits):
 
 
 # -----------------------------------------------------------------------------
-# Wrong predictions, to see the reset checks fail
+# Wrong predictions, to see the reset and rail checks fail
 # -----------------------------------------------------------------------------
 
 def keep_through_reset(cls, method, names):
@@ -927,7 +938,17 @@ def no_resend(cls):
     cls.step = step
 
 
+def symmetric_rail():
+    original = model.pi_update
+
+    def pi_update(integrator, d, kp, ki):
+        integrator, result = original(integrator, d, kp, ki)
+        return integrator, max(result, -8191)
+    model.pi_update = pi_update
+
+
 WRONG = {
+    'symmetric_rail': symmetric_rail,
     'no_resend': lambda: no_resend(model.RingDomain),
     'status_cleared': lambda: clear_status(model.MainDomain),
     'config_kept': lambda: keep_through_reset(model.MainDomain, 'reset', ('active', 'pend_copy')),
@@ -967,7 +988,7 @@ def main():
     for name in names:
         case = CASES[name]()
         result = model.simulate(*case.lines(), phase_bits=args.phase_bits)
-        if case.expect:
+        if case.expect and not args.wrong:
             case.expect(result)
         write_case(case, result, args.out)
         print(summary(case, result))
