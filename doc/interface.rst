@@ -195,26 +195,104 @@ address counters and the lane groups' copies of the NCO phase shift with
 the chains). After ``test_mode`` and ``scan_en`` return to 0, ``rst_n``
 must be held low for its minimum length before traffic resumes.
 
+5.3 Resets during a transfer
+----------------------------
+
+The configuration and the status cross by the handshakes of the
+specification (section 9). A configuration transfer starts at the ring edge
+U that samples ``ring_update``, at which the request rises. The main domain
+loads the new values two ``clk`` edges after the first ``clk`` edge E1
+that follows U, and uses them from the next block boundary. The ring samples
+the acknowledge at U + 1 and drops the request at U + 3, and the
+acknowledge falls two ``clk`` edges after the main domain sees that. A
+status transfer starts at the ``clk`` edge S at which the status request
+rises with the new status. The ring samples the request at the first ring
+edge A after S, loads its shadow at A + 2 and acknowledges, and the request
+falls 33 or 34 ``clk`` edges after S.
+
+A reset acts at the edge at which its internal reset is first asserted,
+which is the second edge of its own clock after the pin falls. The
+following tables give the outcome of a reset of minimum length acting at
+any edge of a transfer. "New" is the configuration of the transfer, "old"
+the one in force before it, and a read is a ``ring_capture`` followed by
+shifts.
+
+The following table gives the outcome of ``rst_n`` alone acting at ``clk``
+edge k.
+
+===================================  ======================================  =================================
+Phase                                Configuration in force afterwards       ``ring_so`` reads
+===================================  ======================================  =================================
+Configuration, k before the ring     Defaults from k, then new. The request  The new configuration
+samples the acknowledge at U + 1     stays high through the reset and is
+                                     loaded at the release
+Configuration, k from then until     Defaults from k, then new, from the     The new configuration
+the acknowledge falls                send that the ring starts on seeing
+                                     the main domain ready
+Status, k before ring edge A         Unchanged by the transfer               The status of the transfer before
+Status, k at A or later, until the   Unchanged by the transfer               The status of this transfer, held
+request falls                                                                through the reset
+===================================  ======================================  =================================
+
+After the release the first status transfer carries an estimate and a
+frequency word of 0.
+
+The following table gives the outcome of ``ring_rst_n`` alone acting at
+ring edge R.
+
+===================================  ======================================  =================================
+Phase                                Configuration in force afterwards       ``ring_so`` reads
+===================================  ======================================  =================================
+Configuration, R = U                 Old, then the defaults. The update is   The defaults and the status of a
+                                     ignored                                 later transfer
+Configuration, R from U + 1 to       New, then the defaults                  The defaults and the status of a
+U + 4                                                                        later transfer
+Status, R from A to A + 2            Unchanged                               The status of this transfer,
+                                                                             loaded again after the release
+Status, R after A + 2                Unchanged                               The status of the next transfer
+===================================  ======================================  =================================
+
+The shadow is cleared by the ring reset, but the ring loads it again before
+the first read that the quiet edges of section 5.2 allow, so a read never
+returns the cleared value.
+
+The following table gives the outcome of both resets asserted within 5 ns
+of each other, acting at any ``clk`` edge of either transfer.
+
+===================================  ======================================  =================================
+Phase                                Configuration in force afterwards       ``ring_so`` reads
+===================================  ======================================  =================================
+Configuration, every edge            Defaults                                The defaults and a status of 0
+Status, every edge                   Defaults                                The defaults and a status of 0
+===================================  ======================================  =================================
+
+No port accepts a transfer while the logic behind it is in reset. A word
+on ``eq_data`` with ``eq_valid`` at 1 during a main reset never reaches
+``fec_data``. A ring control sampled at an edge at which the internal ring
+reset is asserted is ignored, ``ring_update`` included (the row R = U). The
+main domain does not load a request while it is in reset, so the request
+waits for the release.
+
 6. Shared resources
 ===================
 
 The following table gives the outcome wherever two requests can meet on one
 address or resource.
 
-===================================  ====================================================================
-Case                                 Outcome
-===================================  ====================================================================
-Symbol RAM read and write            Never the same address: write at (t mod 64), read about 40 entries
-                                     behind
-Sum RAM read and write               Read of block b - W at edge 2b + 7, write of block b at 2b + 8; W is
-                                     1 to 21, so never the same address
-Estimate RAM, two writes             NCO state on odd edges, estimate on even edges; never one cycle
-Estimate RAM read and write          Read of block k at 2k + 38 after its last write at 2k + 36 at the
-                                     latest
-``ring_update`` with ``ring_capture``  Both act on the values from before the edge (section 4.1)
-``ring_update`` during a send        Marked pending; the last value is sent when the handshake is idle
-Window change in traffic             Applies at a block boundary; PI held for W blocks
-Window value outside 1 to 21         Clamped at update; 0 gives 1, 22 to 31 give 21
-``ring_rst_n`` during a send         Handshake returns to idle; the defaults are then sent once
-``rst_n`` during a send              Main side clears; the ring completes the handshake and resends
-===================================  ====================================================================
+=======================================  ====================================================================
+Case                                     Outcome
+=======================================  ====================================================================
+Symbol RAM read and write                Never the same address: write at (t mod 64), read about 40 entries
+                                         behind
+Sum RAM read and write                   Read of block b - W at edge 2b + 7, write of block b at 2b + 8; W is
+                                         1 to 21, so never the same address
+Estimate RAM, two writes                 NCO state on odd edges, estimate on even edges; never one cycle
+Estimate RAM read and write              Read of block k at 2k + 38 after its last write at 2k + 36 at the
+                                         latest
+``ring_update`` with ``ring_capture``    Both act on the values from before the edge (section 4.1)
+``ring_update`` during a send            Marked pending; the last value is sent when the handshake is idle
+Window change in traffic                 Applies at a block boundary; PI held for W blocks
+Window value outside 1 to 21             Clamped at update; 0 gives 1, 22 to 31 give 21
+``ring_rst_n`` during a send             Handshake returns to idle; the defaults are then sent once
+``rst_n`` during a send                  Main side clears; the ring completes the handshake and resends
+=======================================  ====================================================================

@@ -59,7 +59,9 @@ File                  Digits   Line content (most significant digit first)
 ``NAME.so.hex``       1        Bit 0 expected ``ring_so``, bit 1 check it
 ====================  =======  ====================================================================
 
-``test_mode``, ``scan_en`` and ``scan_in`` are held at 0 in every run.
+``test_mode``, ``scan_en`` and ``scan_in`` are held at 0 in every run. A
+case holds at most 131,072 ``clk`` edges and 16,384 ring edges, the size of
+the testbench's arrays.
 
 4. Runs
 =======
@@ -80,18 +82,119 @@ Run                 Content                                                     
                     with a frequency offset; read back
 ``gains``           Gain and hold changes in traffic; an update during a send; update   L9, case 3
                     and capture at one edge
-``freq_step``       Frequency steps near the range limit                                O5, B4
+``freq_step``       Frequency steps up to the positive rail, then down across zero to   O5, B4
+                    the negative rail (f at 8191 and -8192, the integrator at both
+                    rails); the negative word read back on the ring
 ``corners``         Zero offset and fixed phase (outputs on the diagonals), all 256     O1, L6
                     codes, saturation corners
 ``phases``          One input sequence repeated at two NCO starting phases              O4
 ``resets``          Each reset alone in mid-traffic, after one and after two updates;   L2, case 4
-                    a transfer at the first accepted edge after each reset
-``resets_both``     Both resets together at the minimum length, from a random start     L1, case 1
+                    a transfer at the first accepted edge after each reset; the
+                    ``st_race`` and ``send_race`` cases; the sweep of ``rst_n`` alone
+                    and ``ring_rst_n`` alone over both transfers (section 4.1)
+``resets_both``     Both resets together at the minimum length, from a random start;    L1, case 1
+                    the sweep of both resets together over both transfers
 ==================  ==================================================================  ============
 
 Every run prints ``FIGURE latency_cycles``, the largest input-to-output
 latency seen, and fails if any two valid words in one run differ in
 latency.
+
+4.1 Reset sweep
+---------------
+
+The sweep puts a reset of minimum length (34 ``clk`` lines, 30.2 ns, or
+three ring edges) at every edge of a configuration transfer and of a status
+transfer, as the interface document defines them (section 5.3). Each point
+is a ring access followed by one reset. A configuration point writes a new
+configuration (a capture, 40 shifts and ``ring_update`` at edge U) and puts
+the reset at its place after U. A status point reads the ring (a capture
+and 39 shifts) and puts the reset at its place in the next status transfer.
+The capture of the following point reads back the outcome, and the traffic
+between the points shows the configuration in force in ``fec_data``. The
+traffic carries on with ``eq_valid`` at 1 through every main reset, and a
+ring reset that starts after its access drives random controls at its first
+internally asserted edge.
+
+Points follow one another in one case, so each starts from the state that
+the traffic and the points before it left, with a random configuration of
+window 2 to 20 and gains of 1 to 5 (kp) and 4 to 9 (ki). ``gen_cases.py``
+advances the model only up to the next change of stimulus, and finds each
+transfer from a copy of the crossings advanced ahead, so the bench checks
+every output of every point against the model. A ring reset acts only at a
+ring edge, so its points are ring edges. For the configuration transfer they
+are repeated with U at four phases of ``clk`` (U modulo 4), and for the status
+transfer on four transfers. Both resets together are placed with the main
+reset at each ``clk`` edge and the ring reset on the ring line driven
+nearest to it, within 5 ns. The following table gives the points, counted
+by the acting edge.
+
+==================  ================================  ========  ===============================
+Reset               Transfer and edges                Points    Run
+==================  ================================  ========  ===============================
+``rst_n``           Configuration, ``clk`` E1 - 1      38        ``resets``
+                    to two edges after the request
+                    falls
+``rst_n``           Status, ``clk`` S - 1 to one       36        ``resets``
+                    edge after the request falls
+``ring_rst_n``      Configuration, ring U to U + 4,    20        ``resets``
+                    four phases
+``ring_rst_n``      Status, ring A to A + 4, four      20        ``resets``
+                    transfers
+Both                Configuration, as ``rst_n``        38        ``resets_both``
+Both                Status, as ``rst_n``               36        ``resets_both``
+==================  ================================  ========  ===============================
+
+Two directed cases in ``resets`` repeat the timing at which the status and
+send registers lost their resets. In ``st_race`` the main reset acts at
+``clk`` edge 4141, 751 ps before ring edge 368 loads the shadow from the
+status register, and the next capture reads the status back. In
+``send_race`` the main domain is held in reset across an update at ring
+edge 410, the ring reset acts at ring edge 412 with the request high, and
+the first ``clk`` edge of the main domain after its release comes 193 ps
+after that ring edge, still sees the request and loads the send register.
+The main domain then runs on the new configuration until the defaults
+arrive.
+
+4.2 Checks seen to fail
+-----------------------
+
+Each new check was seen to fail on a bad input, outside the sign-off
+command. The old RTL is ``cpr_ring.v`` as it was before the status and
+send registers lost their resets, built in a scratch copy in place of the
+current file. A wrong prediction is a set of cases written by
+``python3 model/gen_cases.py NAME --wrong RULE --out DIR`` from a model with
+one rule broken, and run on the current RTL with ``+cases=DIR``. The points
+that fail were counted from the error lines of a copy of the testbench that
+prints every error. The following table gives the results.
+
+======================  ============================================  ===============  ===========================================
+Bad input               Rule broken                                   Errors           Points that fail
+======================  ============================================  ===============  ===========================================
+Old RTL                 Status register cleared by the main reset,    1,704 in         ``st_race`` (12 ``ring_so`` errors from
+                        send register set by the ring reset           ``resets``       ring edge 384), ``send_race`` (1,066
+                                                                                       ``fec_data`` errors from edge 4682), 34 of
+                                                                                       38 ``rst_n`` configuration points (in the
+                                                                                       status read) and 23 of 36 ``rst_n`` status
+                                                                                       points
+``status_cleared``      Status register cleared by the main reset     628              ``st_race``, the same 23 status points
+``config_kept``         Main reset keeps the active configuration     31,761 and       26 of 38 and 36 of 36 ``rst_n`` points,
+                                                                      17,684           35 of 38 configuration points of both
+``request_dropped``     Main reset ends a request, with no resend     59,058           37 of 38 ``rst_n`` configuration points
+``no_resend``           No send when the main domain is ready         52,317           26 of 38 ``rst_n`` configuration points
+``ring_config_kept``    Ring reset keeps the configuration            25,136 and       Every ``ring_rst_n`` point and all 74
+                                                                      39,225           points of both
+``shadow_kept``         Ring reset keeps the shadow                   227              20 of 74 points of both
+``symmetric_rail``      Frequency word clamped at -8191               225 in           ``fec_data`` from edge 6975, and the
+                                                                      ``freq_step``    read of the rail
+======================  ============================================  ===============  ===========================================
+
+Where two figures are given they are for ``resets`` and ``resets_both``. The
+old RTL passes ``resets_both`` and ``freq_step``, and so does every wrong
+prediction not listed for them, because the broken rule does not show there.
+The current RTL passes every case. ``gen_cases.py`` also checks that
+``freq_step`` reaches both rails and crosses zero, and this stops the
+``symmetric_rail`` cases unless the check is left out, as ``--wrong`` does.
 
 5. Own checks
 =============
@@ -378,8 +481,8 @@ power at 85% of full load. Two scan inputs exchanged between chains 1 and
 8. Known weaknesses
 ===================
 
-The following weaknesses were found by reading the model's results and are
-not covered by any run.
+The following table lists the weaknesses that no run covers. The first
+three were found by reading the model's results.
 
 =======================================================  ==============================================================
 Weakness                                                 Effect
@@ -388,6 +491,14 @@ The 8-bit ramp is truncated, not rounded                 With a frequency offset
                                                          turn (0.7 degrees) on average
 Points exactly on a diagonal get the half-sector bias    About 0.3 to 0.6 degrees at zero offset
 CORDIC precision for small window sums                   Up to about 30 LSB of the 14-bit angle below a sum of 1,000
-``freq_step`` covers only positive frequency words        The negative rail of the frequency word is not exercised
-Resets during a crossing transfer                        About eight points of a transfer are tested, not every cycle
+The bench has no delays                                  A race between a register and the other domain's load cannot
+                                                         show. ``st_race`` and ``send_race`` check the outcome that the
+                                                         specification gives with both registers held, not the margin
+A ring reset alone acts at ring edges only               Its points cover four phases of ``clk`` (configuration) and
+                                                         the phases of four status transfers, not every phase
+Only the assertion of each reset is swept                Resets longer than the minimum, and releases at each edge of a
+                                                         transfer, are not swept
+The cleared shadow cannot be read after a ring reset     The ring loads it again within the quiet edges, so the shadow
+                                                         clear is seen only with both resets (``shadow_kept`` passes
+                                                         ``resets``)
 =======================================================  ==============================================================

@@ -929,11 +929,13 @@ def clear_status(cls):
     cls.reset = cleared
 
 
-def no_resend(cls):
+def no_resend(cls, drop=False):
     original = cls.step
 
     def step(self, *args):
         self.ready_s3 = self.ready_s2
+        if drop and not self.ready_s2:
+            self.req = 0
         original(self, *args)
     cls.step = step
 
@@ -950,6 +952,7 @@ def symmetric_rail():
 WRONG = {
     'symmetric_rail': symmetric_rail,
     'no_resend': lambda: no_resend(model.RingDomain),
+    'request_dropped': lambda: no_resend(model.RingDomain, drop=True),
     'status_cleared': lambda: clear_status(model.MainDomain),
     'config_kept': lambda: keep_through_reset(model.MainDomain, 'reset', ('active', 'pend_copy')),
     'ring_config_kept': lambda: keep_through_reset(model.RingDomain, 'clear', ('cfg',)),
