@@ -98,7 +98,9 @@ Run                 Content                                                     
 
 Every run prints ``FIGURE latency_cycles``, the largest input-to-output
 latency seen, and fails if any two valid words in one run differ in
-latency.
+latency. In the sign-off command's bench check the twelve runs take about 2.5 s
+together, of which ``resets`` (68,563 ``clk`` edges) takes 1.0 s and
+``resets_both`` (46,797 edges) 0.7 s.
 
 4.1 Reset sweep
 ---------------
@@ -501,4 +503,7 @@ Only the assertion of each reset is swept                Resets longer than the 
 The cleared shadow cannot be read after a ring reset     The ring loads it again within the quiet edges, so the shadow
                                                          clear is seen only with both resets (``shadow_kept`` passes
                                                          ``resets``)
+``~ack`` held at 1 in ``request_load`` (``cpr_ring``)    The mutant survives. The send register changes only at a ring
+                                                         edge after the request has been low for a ring period, so at
+                                                         the specified clocks the extra loads take the same value
 =======================================================  ==============================================================

@@ -84,6 +84,7 @@ class Case:
         self.ring_blocked = set()
         self.ring_used = set()
         self.ring_in_reset = set()
+        self.sweep = None
         self.expect = None
 
         # both resets from the start of the run
@@ -318,8 +319,7 @@ class Sweep:
             free = self.place(kind, k=k)
             where = k
         self.points.append({'transfer': 'config', 'kind': kind, 'offset': offset, 'at': where,
-                            'update': update, 'span': span, 'request_fall': request_fall,
-                            'word': word, 'capture': m})
+                            'update': update, 'span': span, 'word': word, 'capture': m})
         return max(free, update + 6)
 
     # status transfer: the status request rising to its fall
@@ -879,6 +879,8 @@ def summary(case, result):
             angle.mean(), angle.std())
     final = [f for f in result.f_reg if f is not None]
     line += '  f end %d' % final[-1]
+    if case.sweep:
+        line += '  reset points %d' % len(case.sweep.points)
     return line
 
 
@@ -971,6 +973,8 @@ def main():
     parser.add_argument('--out', default=CASE_DIR)
     parser.add_argument('--latency', action='store_true',
                         help='print the modelled latencies and exit')
+    parser.add_argument('--points', action='store_true',
+                        help='list the reset sweep points of each case')
     parser.add_argument('--wrong', choices=sorted(WRONG),
                         help='write cases from a model with this reset rule broken')
     args = parser.parse_args()
@@ -995,6 +999,18 @@ def main():
             case.expect(result)
         write_case(case, result, args.out)
         print(summary(case, result))
+        if args.points and case.sweep:
+            for point in case.sweep.points:
+                edge = 'ring edge' if point['kind'] == 'ring' else 'clk edge'
+                anchor = ('update at ring edge %d' % point['update'] if 'update' in point
+                          else 'shadow load at ring edge %d' % point['load'])
+                if point.get('word') is not None:
+                    anchor += ' (%04x)' % point['word']
+                if point['span']:
+                    anchor += ', transfer clk edges %d to %d' % point['span']
+                print('  %-10s %-5s offset %-4s acts at %s %-6d %s, after the access at %d' % (
+                    point.get('name', point['transfer']), point['kind'], point['offset'], edge,
+                    point['at'], anchor, point['capture']))
     return 0
 
 
