@@ -229,9 +229,10 @@ samples the acknowledge at U + 1     stays high through the reset and is
 Configuration, k from then until     Defaults from k, then new, from the     The new configuration
 the acknowledge falls                send that the ring starts on seeing
                                      the main domain ready
-Status, k before ring edge A         Unchanged by the transfer               The status of the transfer before
-Status, k at A or later, until the   Unchanged by the transfer               The status of this transfer, held
-request falls                                                                through the reset
+Status, k before ring edge A         Defaults from k, then the ring's        The status of the transfer before
+                                     configuration
+Status, k at A or later, until the   Defaults from k, then the ring's        The status of this transfer, held
+request falls                        configuration                           through the reset
 ===================================  ======================================  =================================
 
 After the release the first status transfer carries an estimate and a
@@ -247,14 +248,15 @@ Configuration, R = U                 Old, then the defaults. The update is   The
                                      ignored                                 later transfer
 Configuration, R from U + 1 to       New, then the defaults                  The defaults and the status of a
 U + 4                                                                        later transfer
-Status, R from A to A + 2            Unchanged                               The status of this transfer,
-                                                                             loaded again after the release
-Status, R after A + 2                Unchanged                               The status of the next transfer
+Status, R from A to A + 2            The defaults, sent once after the       The status of this transfer,
+                                     release                                 loaded again after the release
+Status, R after A + 2                The defaults, sent once after the       The status of the next transfer
+                                     release
 ===================================  ======================================  =================================
 
-The shadow is cleared by the ring reset, but the ring loads it again before
-the first read that the quiet edges of section 5.2 allow, so a read never
-returns the cleared value.
+The shadow is cleared by the ring reset, but after a ring reset alone the
+ring loads it again before the first read that the quiet edges of section
+5.2 allow, so a read never returns the cleared value.
 
 The following table gives the outcome of both resets asserted within 5 ns
 of each other, acting at any ``clk`` edge of either transfer.
