@@ -505,5 +505,7 @@ The cleared shadow cannot be read after a ring reset     The ring loads it again
                                                          ``resets``)
 ``~ack`` held at 1 in ``request_load`` (``cpr_ring``)    The mutant survives. The send register changes only at a ring
                                                          edge after the request has been low for a ring period, so at
-                                                         the specified clocks the extra loads take the same value
+                                                         the specified clocks the extra loads take the same value.
+                                                         While the ring reset still set the send register, ``resets``
+                                                         caught it
 =======================================================  ==============================================================
