@@ -49,10 +49,10 @@ foreach net [$block getNets] {
     foreach box $boxes {
       lassign $box pin x1 y1 x2 y2
       if {$x1 <= $x && $x <= $x2 && $y1 <= $y && $y <= $y2} {
-        utl::info FLW 9511 "cut_pins: $pin of [$net getName] cut at ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+        utl::info FLW 9521 "cut_pins: $pin of [$net getName] cut at ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
         dict set cut_nets [$net getName] $net
       }
     }
   }
 }
-utl::info FLW 9512 "cut_pins: [dict size $cut_nets] nets"
+utl::info FLW 9522 "cut_pins: [dict size $cut_nets] nets"

@@ -264,7 +264,18 @@ for {set round 0} {$round < 2} {incr round} {
 # stays at the flow's 10 ps.
 log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
 reannotate
-log_cmd repair_design -verbose
+
+# repair_design can stop with RSZ-0074 before its first change, when a net
+# that the repairs above split has no global route yet (run full5). It
+# repaired nothing in run full4, and sign-off judges slew, load and fanout,
+# so the ECO then reports the violators and goes on.
+if {[catch {log_cmd repair_design -verbose} message]} {
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  utl::warn FLW 9523 "eco: repair_design stopped with RSZ-0074, slew and load not repaired"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 
 report_slack repaired
 report_offsets repaired $port_registers
