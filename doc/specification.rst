@@ -775,12 +775,11 @@ the largest output. The outline is sized from this synthesis (section 11).
 12.2 Cells by unit
 ------------------
 
-The final database of run full4 after its eighth ECO round holds 86,722
-standard cells with 10,739.6 um2 of cell area, which is the standard-cell
-figure of its sign-off. It also holds 100,534 taps, fill and decap cells
-(3,260 of them taps) and the six register files, which are not counted as
-standard cells.
-The flow's final report gives 89,988 instances besides fill, which are
+The final database of run full5 after its ECO holds 85,566 standard cells
+with 10,628.1 um2 of cell area, which is the standard-cell figure of its
+sign-off. It also holds 100,427 taps, fill and decap cells (3,260 of them
+taps) and the six register files, which are not counted as standard cells.
+The flow's final report gives 88,832 instances besides fill, which are
 these standard cells with the taps and the register files.
 
 ``make unit-sizes`` (``scripts/unit_sizes.tcl``) counts every standard
@@ -803,31 +802,31 @@ vector tables are counted in the tree.
 ================================  ============  =======  ==========  =====
 Unit                              Planned       Cells    Area (um2)  Ratio
 ================================  ============  =======  ==========  =====
-Input registers                                 513      116.2
-Sector decoders                                 3,110    349.1
+Input registers                                 513      116.1
+Sector decoders                                 3,062    344.7
 Vectors                                         896      152.9
-Tree                                            8,817    1,039.7
-Window                                          1,199    162.7
-CORDIC                                          10,085   1,219.5
-Unwrap                                          102      20.4
-Input and phase estimator         14,000        24,722   3,060.5     1.77
-Loop and NCO                                    870      121.1
-Ramps                                           3,969    551.0
-Loop, NCO and ramps               3,000         4,839    672.1       1.61
-Derotator phase                                 5,294    849.9
-Sine and cosine                                 11,359   1,246.4
-Rotation                                        30,225   3,933.4
-Derotator, 32 lanes               32,000        46,878   6,029.6     1.46
-Clock gates                                     115      20.9
-Delay line and RAM wrappers                     618      41.5
-Ring and crossings                              609      98.3
-Ring, RAM control, clock gates    2,000         1,342    160.7       0.67
-Clock tree                                      943      179.1
-Hold buffers                                    3,008    219.3
-Repair and port buffers                         4,413    358.4
-Clock tree and repair buffers     not planned   8,364    756.7
-Valid pipeline and glue           not planned   577      59.9
-Standard cells                    51,000        86,722   10,739.6    1.70
+Tree                                            8,758    1,034.3
+Window                                          1,165    157.1
+CORDIC                                          10,069   1,212.2
+Unwrap                                          99       20.3
+Input and phase estimator         14,000        24,562   3,037.6     1.75
+Loop and NCO                                    833      119.2
+Ramps                                           3,930    547.4
+Loop, NCO and ramps               3,000         4,763    666.6       1.59
+Derotator phase                                 5,364    856.8
+Sine and cosine                                 10,877   1,195.6
+Rotation                                        29,922   3,901.5
+Derotator, 32 lanes               32,000        46,163   5,953.9     1.44
+Clock gates                                     115      21.1
+Delay line and RAM wrappers                     627      42.3
+Ring and crossings                              646      102.6
+Ring, RAM control, clock gates    2,000         1,388    165.9       0.69
+Clock tree                                      924      182.3
+Hold buffers                                    2,220    161.8
+Repair and port buffers                         4,969    400.0
+Clock tree and repair buffers     not planned   8,113    744.2
+Valid pipeline and glue           not planned   577      60.0
+Standard cells                    51,000        85,566   10,628.1    1.68
 ================================  ============  =======  ==========  =====
 
 Two parts exceed their plan by more than half. In the estimator, the tree
@@ -844,19 +843,19 @@ on the copies of the frequency and NCO phase that each lane group keeps
 The derotator stays under 1.5 times its plan but holds 54% of the cells.
 Most of them are in the rotation, where each lane sums two products of an
 8-bit magnitude and a 4-bit code as ten rows of 14 bits for each output,
-then rounds and saturates, at about 940 cells a lane. The flow adds 8,364
-cells that the plan did not count, among them 3,008 hold buffers (1,201 of
-which feed only scan inputs) and 4,413 repair and port buffers.
+then rounds and saturates, at about 935 cells a lane. The flow adds 8,113
+cells that the plan did not count, among them 2,220 hold buffers (1,194 of
+which feed only scan inputs) and 4,969 repair and port buffers.
 
 12.3 Planned size
 -----------------
 
-The planned size is corrected to about 87,000 standard cells at
+The planned size is corrected to about 86,000 standard cells at
 ``PHASE_BITS`` 8, plus the six register files. The plan allowed about
-1,000 cells for each derotator lane, which takes about 1,460, and 14,000
+1,000 cells for each derotator lane, which takes about 1,440, and 14,000
 for the input and estimator, where the 889 ps cycle needs both outcomes of
 every CORDIC stage and the tree also holds the vector tables. The flow
-adds about 8,400 buffers and clock tree cells, which the plan did not
+adds about 8,100 buffers and clock tree cells, which the plan did not
 count.
 
 13. RTL freeze
