@@ -48,8 +48,8 @@ Port delays        Equalizer 400 ps and FEC 355 ps in func, 5 ns in   None, sinc
 
 Clocks, uncertainty, derates, case analysis and the exceptions inside the
 block are kept. Note that the Liberty views carry no derate and assume
-an ideal edge at ``clk``, so on run full4 they read the equalizer
-inputs' hold 30.3 ps better at SS and 13.9 ps better at FF than flat timing,
+an ideal edge at ``clk``, so on run full5 they read the equalizer
+inputs' hold 30.4 ps better at SS and 13.9 ps better at FF than flat timing,
 and hold no setup check for ``scan_in[15:0]``.
 
 2. Equalizer side
@@ -146,10 +146,10 @@ two clocks are asynchronous. In scan shift both run at 10 ns, with
 ``test_mode`` and ``scan_en`` at 1.
 
 The following table gives the insertion delay from the ``clk`` pin to the
-port registers, read on the final database with its SPEF in one session a
-corner (``make port-clocks``, ``func`` mode). The equalizer registers are
-the 256 input flops and the five copies of ``eq_valid``, and the FEC
-registers the 384 output flops and ``fec_valid``. A register's arrival is
+port registers, read on the final database of run full5 with its SPEF in
+one session a corner (``make port-clocks``, ``func`` mode). The equalizer
+registers are the 256 input flops and the five copies of ``eq_valid``, and
+the FEC registers the 384 output flops and ``fec_valid``. A register's arrival is
 taken midway between its early and late arrival, and the earliest and
 latest columns are the extremes with the 5% derates. The reference is the
 mean over every register on ``clk``, from which the constraints count the
@@ -158,15 +158,15 @@ port budgets.
 ======  =========  =========  ===========  ========  =========  ========  =========
 Corner  Registers  Count      Earliest     Min       Mean       Max       Latest
 ======  =========  =========  ===========  ========  =========  ========  =========
-SS      Equalizer  261        262.8 ps     283.6 ps  299.0 ps   307.1 ps  330.2 ps
-SS      FEC        385        250.5 ps     271.1 ps  280.3 ps   298.6 ps  321.2 ps
-SS      Reference  .          .            .         292.6 ps   .         .
-TT      Equalizer  261        190.8 ps     205.6 ps  218.4 ps   225.9 ps  242.1 ps
-TT      FEC        385        184.1 ps     199.0 ps  205.9 ps   220.3 ps  236.6 ps
-TT      Reference  .          .            .         214.3 ps   .         .
-FF      Equalizer  261        149.8 ps     161.0 ps  172.6 ps   182.5 ps  194.1 ps
-FF      FEC        385        146.5 ps     157.8 ps  163.5 ps   175.7 ps  188.4 ps
-FF      Reference  .          .            .         169.8 ps   .         .
+SS      Equalizer  261        265.9 ps     286.8 ps  295.6 ps   324.5 ps  345.3 ps
+SS      FEC        385        270.8 ps     292.7 ps  297.7 ps   314.9 ps  334.7 ps
+SS      Reference  .          .            .         291.8 ps   .         .
+TT      Equalizer  261        194.3 ps     209.1 ps  218.1 ps   241.9 ps  257.3 ps
+TT      FEC        385        198.8 ps     214.4 ps  218.7 ps   232.7 ps  247.2 ps
+TT      Reference  .          .            .         214.1 ps   .         .
+FF      Equalizer  261        153.8 ps     165.2 ps  174.1 ps   195.5 ps  207.9 ps
+FF      FEC        385        157.8 ps     169.8 ps  173.7 ps   186.0 ps  197.4 ps
+FF      Reference  .          .            .         170.0 ps   .         .
 ======  =========  =========  ===========  ========  =========  ========  =========
 
 The equalizer's launching flops and the FEC's capturing flops should be
