@@ -174,37 +174,37 @@ clocked at the reference arrival after the chip's ``clk`` at the macro's
 pin. Every port register lies within 21.5 ps of the reference at SS, the
 sign-off port skew against a limit of 44.45 ps.
 
-Setup inside the macro has 0.2 ps to spare at SS and hold 8.2 ps at FF,
-both read by the sign-off command on the extracted layout. The constraints
+Setup inside the macro has 21.1 ps to spare at SS and hold 9.8 ps at FF,
+both read by the sign-off command on the extracted layout of run full5. The constraints
 set 27 ps of setup and 8 ps of hold uncertainty on ``clk`` (300 ps and
 8 ps on ``ring_clk``), as the locked sign-off limits require. Neither the
 constraints nor the specification divide them further. The tree inside
 the macro is propagated and derated by 5% early and late at sign-off, so
 the uncertainty covers only what the views do not hold, which is the
-variation of the clock that the chip delivers to the ``clk`` pin. With
-0.2 ps of setup margin the chip's clock must keep its period jitter at the
-pin, from one rising edge to the next, within 27 ps, and nothing is left
-for more. Jitter does not act on a same-edge hold check, so the 8 ps of
+variation of the clock that the chip delivers to the ``clk`` pin. The
+chip's clock must keep its period jitter at the pin, from one rising edge
+to the next, within 27 ps. The 21.1 ps of setup margin is left on the
+worst path beyond that, but no figure above 27 ps is promised. Jitter does not act on a same-edge hold check, so the 8 ps of
 hold uncertainty is plain margin.
 
-The sign-off hold reports of run full4 list the ten thinnest paths at
+The sign-off hold reports of run full5 list the ten thinnest paths at
 each corner. None of them crosses the macro's edge: all run between the
-block's own registers, in the estimator, the window, the NCO, the loop and
-the ring.
+block's own registers, in the derotator, the ramps and their broadcast
+copies, the estimator, the NCO, the loop, the delay line and the ring.
 The following table gives the thinnest of them at FF and the thinnest
 paths from the equalizer ports and to the FEC ports, from the same run's
 per-endpoint slacks.
 
-=========================================================================  =======  =======  =======
-Path                                                                       SS       TT       FF
-=========================================================================  =======  =======  =======
-Scan data ``g_estimate_lane[30].u_vector.angle[0]`` into ``in_data[227]``  23.8 ps  13.5 ps  8.2 ps
-Port ``eq_data[92]`` into ``in_data[92]``                                  36.4 ps  22.1 ps  12.0 ps
-``g_rotate_lane[27].u_rotate.result[11]`` to port ``fec_data[335]``        70.0 ps  46.0 ps  31.8 ps
-``g_rotate_lane[4].u_rotate.result[4]`` to port ``fec_data[52]``           71.5 ps  46.5 ps  31.7 ps
-=========================================================================  =======  =======  =======
+===================================================================================  =======  =======  =======
+Path                                                                                 SS       TT       FF
+===================================================================================  =======  =======  =======
+Scan data ``g_broadcast[0].copy_phase[15]`` into ``u_delay_line.write_address[2]``  33.0 ps  17.5 ps  9.8 ps
+Port ``eq_data[115]`` into ``in_data[115]``                                          50.9 ps  28.4 ps  14.9 ps
+``g_rotate_lane[26].u_rotate.result[11]`` to port ``fec_data[323]``                  90.9 ps  61.2 ps  43.4 ps
+``g_rotate_lane[19].u_rotate.result[3]`` to port ``fec_data[231]``                   91.5 ps  61.1 ps  42.8 ps
+===================================================================================  =======  =======  =======
 
-The port paths keep at least 12.0 ps of hold at every corner; a chip-level
+The port paths keep at least 14.9 ps of hold at every corner; a chip-level
 check should still read the hold of the ``eq_data`` inputs in flat timing
 with the chip's clock tree at every corner.
 
