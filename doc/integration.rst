@@ -96,7 +96,7 @@ Scale                      One LSB is 255/256 of half a level unit (specificatio
 Because the latency is fixed, the FEC can align the eight tributaries on
 ``fec_valid``. It does not depend on the window length, the gains or the
 valid pattern. Every word of the twelve bench runs took exactly 44 edges,
-on the RTL and on the final netlist (sign-off of run full4, bench and
+on the RTL and on the final netlist (sign-off of run full5, bench and
 gate-level simulation from four start states).
 
 The following table gives what the FEC sees in each state of the block.
@@ -123,9 +123,9 @@ After ``rst_n`` rises       0 until the first accepted word arrives         0 un
 After ``rst_n`` rises, the first word accepted is the one at the fourth
 ``clk`` edge (section 2), so it leaves with ``fec_valid`` at 1 at the 48th
 edge after the rise. The ``resets`` run places a word at that edge after
-each of its main resets and passed with 3,126 words out (latency 44 to 44
+each of its main resets and passed with 61,852 words out (latency 44 to 44
 cycles, 0 errors), and ``resets_both`` releases both resets together at
-the minimum length with 2,667 words out (run full4, sign-off bench). The
+the minimum length with 39,918 words out (run full5, sign-off bench). The
 NCO, the loop and the estimate restart from 0, so the phase of the first
 words after a main reset settles as the window fills.
 
