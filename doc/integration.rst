@@ -333,7 +333,7 @@ Bits                Edge   First (um)  Last (um)  Pitch (um)        Layer
 
 The following table gives the power of one instance at TT, from gate-level
 runs of the bench on the final netlist with its SPEF at the 889 ps period
-(``make power-ratios``, run full4). Full load is the ``workload`` run, half
+(``make power-ratios``, run full5). Full load is the ``workload`` run, half
 load ``half_first`` (a word in the first cycle of each block) and idle the
 ``idle`` run with the loop held. Each figure is the mean over a window of
 steady operation that leaves out reset and pipeline fill (verification
@@ -346,9 +346,9 @@ never gated, so the estimate is taken at every load.
 Load       Run and window                    Dynamic     Leakage     Standard cells  Register files  Total
                                                                                      (estimate)
 =========  ================================  ==========  ==========  ==============  ==============  ==========
-Full       ``workload``, 180 to 2,660 ns     49.06 mW    0.18 mW     49.25 mW        10.0 mW         59.2 mW
-Half       ``half_first``, 180 to 2,300 ns   28.18 mW    0.18 mW     28.36 mW        10.0 mW         38.4 mW
-Idle       ``idle``, 800 to 1,900 ns         3.17 mW     0.31 mW     3.48 mW         10.0 mW         13.5 mW
+Full       ``workload``, 180 to 2,660 ns     48.21 mW    0.15 mW     48.36 mW        10.0 mW         58.4 mW
+Half       ``half_first``, 180 to 2,300 ns   27.65 mW    0.15 mW     27.80 mW        10.0 mW         37.8 mW
+Idle       ``idle``, 800 to 1,900 ns         3.19 mW     0.24 mW     3.42 mW         10.0 mW         13.4 mW
 =========  ================================  ==========  ==========  ==============  ==============  ==========
 
 The sign-off power check of run full4 reads 95.9 mW. The following table
@@ -389,11 +389,11 @@ macros' read-data nets. The sign-off check counts it because it reads the
 macros' clocked arcs as combinational, and the project's figure leaves it
 out, so it belongs to the register files' estimate.
 
-The chip's power budget should take 59.2 mW an instance at full load, the
+The chip's power budget should take 58.4 mW an instance at full load, the
 standard cells over steady traffic and the register files at their
-planning figures, 474 mW for eight instances. The register files' part is
+planning figures, 467 mW for eight instances. The register files' part is
 an estimate until the chip has characterised views of them. Power was
-read at TT only, and leakage, 0.18 mW at TT, rises at a hot fast corner
+read at TT only, and leakage, 0.15 mW at TT, rises at a hot fast corner
 that was not run.
 
 8. Supply
