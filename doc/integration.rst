@@ -10,8 +10,8 @@ and 118.26 um tall. The chip carries eight instances, one per polarization
 tributary, each between an equalizer output on its west edge and an FEC
 input on its east edge. The hand-off views are built by ``make views`` into
 ``build/views``: GDS, LEF, Liberty, the final netlist, SPEF and the SDC of
-each mode. Every figure below is from run full4, the signed-off design,
-after its eighth ECO round.
+each mode. Every figure below is from run full5, rebuilt from a clean
+checkout by ``make signoff`` with one ECO round, which gave SIGNOFF PASS.
 
 The final layout is drawn by unit in ``runs/outwash_cpr_units.png``
 (``make units-picture``). The west band holds the input flops, sector
@@ -171,7 +171,7 @@ FF      Reference  .          .            .         170.0 ps   .         .
 
 The equalizer's launching flops and the FEC's capturing flops should be
 clocked at the reference arrival after the chip's ``clk`` at the macro's
-pin. Every port register lies within 21.5 ps of the reference at SS, the
+pin. Every port register lies within 32.7 ps of the reference at SS, the
 sign-off port skew against a limit of 44.45 ps.
 
 Setup inside the macro has 21.1 ps to spare at SS and hold 9.8 ps at FF,
@@ -351,7 +351,7 @@ Half       ``half_first``, 180 to 2,300 ns   27.65 mW    0.15 mW     27.80 mW   
 Idle       ``idle``, 800 to 1,900 ns         3.19 mW     0.24 mW     3.42 mW         10.0 mW         13.4 mW
 =========  ================================  ==========  ==========  ==============  ==============  ==========
 
-The sign-off power check of run full4 reads 95.9 mW. The following table
+The sign-off power check of run full5 reads 95.0 mW. The following table
 compares it group by group with the project's figure. The middle column is
 the project's session (kit Liberty, flow SPEF, the constraints' clocks)
 fed with the activity that the sign-off check computed, read once for this
@@ -361,13 +361,13 @@ comparison.
 Group                               Sign-off check      Project session,      ``make power-ratios``
                                                         sign-off activity
 ==================================  ==================  ====================  =======================
-Sequential                          11.98 mW            11.98 mW              12.17 mW
-Combinational                       28.88 mW            28.87 mW              29.61 mW
-Clock network                       7.41 mW             7.41 mW               7.46 mW
-Standard cells                      48.27 mW            48.26 mW              49.25 mW
-Register files, kit Liberty         37.60 mW            37.13 mW              not counted
+Sequential                          11.73 mW            11.73 mW              11.92 mW
+Combinational                       28.22 mW            28.21 mW              28.94 mW
+Clock network                       7.45 mW             7.45 mW               7.51 mW
+Standard cells                      47.40 mW            47.39 mW              48.36 mW
+Register files, kit Liberty         37.61 mW            37.13 mW              not counted
 Register files, planning figures    10.00 mW            not counted           10.00 mW
-Total                               95.87 mW            85.38 mW              59.25 mW
+Total                               95.01 mW            84.52 mW              58.36 mW
 Activity window                     0 to 2,667.6 ns     0 to 2,667.6 ns       180 to 2,660 ns
 Parasitics                          sign-off's own      flow SPEF             flow SPEF
 ==================================  ==================  ====================  =======================
@@ -381,10 +381,10 @@ no register file. The standard cells differ by 2.0% because the sign-off
 check averages its whole workload run (0 to 2,667.6 ns), reset, pipeline
 fill and the filling window included, while ``make power-ratios`` averages
 180 to 2,660 ns of steady traffic. Given the sign-off activity, the
-project's session reads 48.26 mW against the check's 48.27 mW, so the
+project's session reads 47.39 mW against the check's 47.40 mW, so the
 parasitics, the clock definitions and the grouping of cells change the
 figure by less than 0.1%. Both run at TT. The kit Liberty row differs by
-0.47 mW between the first two columns, which is the switching of the
+0.48 mW between the first two columns, which is the switching of the
 macros' read-data nets. The sign-off check counts it because it reads the
 macros' clocked arcs as combinational, and the project's figure leaves it
 out, so it belongs to the register files' estimate.
@@ -424,7 +424,7 @@ and each rail's bumps about 50 um apart, every bump feeding three straps
 of its rail at four points 4 um apart. The bumps are ideal sources in the
 analysis, so the drop is read at the cells. The following table gives each
 bump's centre and the worst static drop among the cells nearest to it,
-fill cells included, from the sign-off IR report of run full4
+fill cells included, from the sign-off IR report of run full5
 (``scripts/ir_bumps.py``).
 
 .. begin bump table
@@ -435,29 +435,29 @@ fill cells included, from the sign-off IR report of run full4
 ====  ===========  ===========  =====  =====  ==========  =========  ============
 Rail  Bump x (um)  Bump y (um)  Feeds  Cells  Worst (mV)  Worst (%)  At (um)
 ====  ===========  ===========  =====  =====  ==========  =========  ============
-VDD   29.96        18.00        12     18603  11.2        1.60       42.8, 16.4
-VDD   116.36       18.00        12     23231  4.9         0.71       81.9, 6.2
-VDD   73.16        46.00        12     20415  15.1        2.16       60.9, 59.3
-VDD   159.56       46.00        12     30673  5.2         0.74       184.1, 15.9
-VDD   29.96        74.00        12     29396  11.9        1.70       42.8, 73.3
-VDD   116.36       74.00        12     26175  4.8         0.68       112.4, 113.1
-VDD   73.16        102.00       12     18213  10.5        1.50       89.1, 101.8
-VDD   159.56       102.00       12     20556  4.4         0.62       120.3, 115.3
-VSS   70.46        18.00        12     19668  13.7        1.96       42.8, 16.4
-VSS   156.86       18.00        12     23177  4.9         0.70       184.1, 43.2
-VSS   27.26        46.00        12     28775  6.9         0.98       48.5, 59.9
-VSS   113.66       46.00        12     24375  11.7        1.67       89.1, 44.8
-VSS   70.46        74.00        12     21214  16.7        2.38       60.9, 58.5
-VSS   156.86       74.00        12     31453  6.0         0.85       184.3, 64.3
-VSS   27.26        102.00       12     19151  5.2         0.74       31.0, 79.9
-VSS   113.66       102.00       12     19449  11.1        1.59       89.1, 101.8
+VDD   29.96        18.00        12     18706  11.2        1.60       42.8, 16.4
+VDD   116.36       18.00        12     23300  4.9         0.70       82.2, 5.1
+VDD   73.16        46.00        12     20086  15.0        2.15       60.9, 59.3
+VDD   159.56       46.00        12     30557  4.9         0.71       184.2, 17.0
+VDD   29.96        74.00        12     28443  11.9        1.70       42.8, 73.3
+VDD   116.36       74.00        12     26463  4.7         0.68       114.3, 102.3
+VDD   73.16        102.00       12     18064  10.5        1.50       89.1, 101.8
+VDD   159.56       102.00       12     20380  4.4         0.62       184.2, 81.8
+VSS   70.46        18.00        12     19401  13.7        1.96       42.8, 16.4
+VSS   156.86       18.00        12     23090  5.1         0.73       184.3, 36.2
+VSS   27.26        46.00        12     28538  6.1         0.86       48.2, 61.0
+VSS   113.66       46.00        12     24648  11.7        1.67       89.1, 44.8
+VSS   70.46        74.00        12     21026  16.6        2.38       60.9, 58.5
+VSS   156.86       74.00        12     31689  5.9         0.84       183.8, 64.8
+VSS   27.26        102.00       12     18618  5.0         0.71       37.1, 74.5
+VSS   113.66       102.00       12     18989  11.1        1.59       89.1, 101.8
 ====  ===========  ===========  =====  =====  ==========  =========  ============
 
 .. end bump table
 
-The worst drop is 15.1 mV (2.16%) on VDD and 16.7 mV (2.38%) on VSS, both
+The worst drop is 15.0 mV (2.15%) on VDD and 16.6 mV (2.38%) on VSS, both
 at the sum RAM ``u_window.u_sum_ram`` in the centre band, against a limit
-of 3% a rail. The analysis ran at the sign-off power of 95.9 mW, which
+of 3% a rail. The analysis ran at the sign-off power of 95.0 mW, which
 counts the register files twice (section 7), so the drop at the budget
 figure is lower. Bumps placed elsewhere need the analysis run again, and
 the chip's own drop up to the bumps adds to these figures.
