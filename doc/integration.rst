@@ -195,14 +195,14 @@ The following table gives the thinnest of them at FF and the thinnest
 paths from the equalizer ports and to the FEC ports, from the same run's
 per-endpoint slacks.
 
-===================================================================================  =======  =======  =======
-Path                                                                                 SS       TT       FF
-===================================================================================  =======  =======  =======
+==================================================================================  =======  =======  =======
+Path                                                                                SS       TT       FF
+==================================================================================  =======  =======  =======
 Scan data ``g_broadcast[0].copy_phase[15]`` into ``u_delay_line.write_address[2]``  33.0 ps  17.5 ps  9.8 ps
-Port ``eq_data[115]`` into ``in_data[115]``                                          50.9 ps  28.4 ps  14.9 ps
-``g_rotate_lane[26].u_rotate.result[11]`` to port ``fec_data[323]``                  90.9 ps  61.2 ps  43.4 ps
-``g_rotate_lane[19].u_rotate.result[3]`` to port ``fec_data[231]``                   91.5 ps  61.1 ps  42.8 ps
-===================================================================================  =======  =======  =======
+Port ``eq_data[115]`` into ``in_data[115]``                                         50.9 ps  28.4 ps  14.9 ps
+``g_rotate_lane[26].u_rotate.result[11]`` to port ``fec_data[323]``                 90.9 ps  61.2 ps  43.4 ps
+``g_rotate_lane[19].u_rotate.result[3]`` to port ``fec_data[231]``                  91.5 ps  61.1 ps  42.8 ps
+==================================================================================  =======  =======  =======
 
 The port paths keep at least 14.9 ps of hold at every corner; a chip-level
 check should still read the hold of the ``eq_data`` inputs in flat timing
