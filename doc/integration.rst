@@ -183,8 +183,8 @@ the macro is propagated and derated by 5% early and late at sign-off, so
 the uncertainty covers only what the views do not hold, which is the
 variation of the clock that the chip delivers to the ``clk`` pin. The
 chip's clock must keep its period jitter at the pin, from one rising edge
-to the next, within 27 ps. The 21.1 ps of setup margin is left on the
-worst path beyond that, but no figure above 27 ps is promised. Jitter does not act on a same-edge hold check, so the 8 ps of
+to the next, within 27 ps. The worst path keeps 21.1 ps of setup beyond
+that, which is margin and no larger jitter allowance. Jitter does not act on a same-edge hold check, so the 8 ps of
 hold uncertainty is plain margin.
 
 The sign-off hold reports of run full5 list the ten thinnest paths at
