@@ -6,84 +6,130 @@ clock it takes 32 symbols of 4-bit I/Q from the equalizer, estimates the
 carrier phase by the fourth-power method over a sliding window of 64-symbol
 blocks, tracks the frequency offset with a PI loop and a 20-bit NCO, and
 returns the 32 symbols derotated as 6-bit I/Q to the FEC, 44 cycles later.
-It is hardened as one flat ASAP7 macro, `outwash_cpr`, with six register
-file macros; the chip carries eight instances.
+It is hardened as one flat ASAP7 macro, `outwash_cpr`, 186.624 by
+118.260 um with six register file macros; the chip carries eight
+instances.
 
-![Routed layout](runs/outwash_cpr_routed.png)
+![Final layout by unit](runs/outwash_cpr_units.png)
 
-The picture is the routed design of run `full4` after its ECO
-(`runs/runs.rst`, sections 2.15 to 2.17), from the flow's final report,
-halved by `scripts/png_half.py`. The M8 and M9 power straps cover most of
-it; the register files lie under them in the centre band, from a fifth
-to a half of the width from the west edge (specification, section 11).
+The picture is the final layout of run `full5`, drawn by
+`scripts/layout_units.py` (`make units-picture`) with the supply straps
+left out, the six register files outlined and the standard cells coloured
+by unit. The west band holds the input flops, sector decoders, vectors and
+the first tree levels, with the lane groups' ramps among them. The centre
+band holds the symbol RAMs in two columns, with the CORDIC, the window,
+the loop and the sum and estimate RAMs between them and the ring at the
+north end, and the CORDIC reaches west to the edge at mid height. The
+derotator slices fill the east half, ahead of the FEC pins on the east
+edge (specification, section 11).
 
 ## Status
 
-Run `full4` took the RTL of the changes after the freeze (specification,
-section 13) from an empty build folder through the flow, then `make eco`
-and the whole sign-off run. The cumulative sums are registered one edge
-earlier, so that the window subtract has only the sum RAM read as a late
-operand; the subtract is a prefix adder with its levels kept; and the
-first CORDIC stage's sign has a second copy. Every check of the `signoff`
-command passed on the final database: DRC, LVS, equivalence, the netlist
-against the RTL, gate-level simulation, crossings, setup (+0.2 ps at SS),
-hold (+8.2 ps, at FF), port skew (21.5 ps against 44.45 ps), clock slew
-(54.2 ps against 60 ps at TT), electrical rules, static IR drop, power,
-coverage, mutants and the project's own checks under `faults`. The
-sign-off run ended in **SIGNOFF PASS** (29 checks passed, 5 not
-applicable), `runs/runs.rst` section 2.17, and its figures are in
-`runs/signoff.csv`. It replaces run `full3` (sections 2.9 and 2.10), the
-design signed off before.
+Run `full5` is the design on main, built from a fresh clone with an empty
+build folder by `make signoff` (`runs/runs.rst`, section 2.20). Its
+sign-off run ended in **SIGNOFF PASS** (28 checks passed; not applicable:
+lock, since the clone has no shared lock beside it, frozen, antenna,
+rebuilt, levels, and record, since the run wrote `runs/signoff.csv`), and
+every check of the project passed after it. It replaces run `full4`
+(sections 2.15 to 2.17).
 
-Placed timing before repair is +8.7 ps at SS with a TNS of 0, against a
-goal of -44 ps (section 2.15; run `full3` had -54.8 ps). One of the
-project's own targets stays open in `signoff/pending`: the block has
-89,988 standard cells, about 1.8 times the planned 50,000 even at the
-smallest phase width the specification allows. The project's own checks
-all pass on the final database.
-
-The setup margin is thin: +0.2 ps at SS. The ECO took eight rounds on run
-`full4` (sections 2.15 to 2.17). The early ones stopped on pins without
-access points (DRT-1231), left route violations, or read setup up to
-41 ps better than sign-off, because the resizer times a resized cell's
-nets without wire. The ECO now reads the extracted parasitics again after
-each repair, extracts its own route and times it, and writes its database
-before that extraction, which reorders the wires. Earlier trials (runs
-`rst1`, `sgn2`, `sgn3`, sections 2.11 and 2.14) are kept as patches. The
-hand-off views are written without the constraints' driving cells
-(section 2.12).
+Run `full5` carries one RTL change after the freeze. A reset at its
+minimum length could change the status register or the send register of
+the clock crossings while the other domain was still loading it, so
+neither has a reset now (specification, sections 9 and 13; record 2.19).
+The bench now sweeps a reset of minimum length over every edge of both
+transfers (188 points) and steps the frequency word across zero to its
+negative limit. The ECO finds the pins whose route the router cut on a
+gcell line, which stopped earlier ECO rounds with DRT-1231, and routes
+them again (record 2.18).
 
 ## Targets and results
 
 The following table compares each target of the specification with the
-latest measured figure and the run that gave it (`runs/runs.rst`; run
-`full4` is sections 2.15 to 2.17).
+measured figure and the run that gave it. Sign-off figures are from the
+run of `make signoff RECORD=1` on run `full5` at commit 1f7e42d.
 
 | Target                                   | Limit                    | Measured                                   | Run                               |
 |------------------------------------------|--------------------------|--------------------------------------------|-----------------------------------|
 | Throughput                               | 32 symbols a cycle       | 32                                         | signoff bench, `workload`         |
-| Input-to-output latency                  | at most 44, same in every run | 44 in all twelve runs                 | signoff bench and goals           |
-| Frequency loop latency                   | at most 24 cycles        | 21 (22 in the budget table's count)        | `make check-loop-latency`         |
-| Bench lines, branches                    | 90%, 90%                 | 100%, 99.6% (226 of 227)                   | signoff coverage, run `full4`     |
-| Mutants caught                           | 85% of 30, 70% of 20     | 28 of 30, 20 of 20                         | signoff mutants, run `full4`      |
-| Main clock setup at SS, OCV 5%           | 889 ps, slack >= 0       | +0.2 ps, extracted                         | signoff, run `full4` after ECO    |
-| Placed timing before repair              | WNS no worse than -44 ps | +8.7 ps, TNS 0                             | run `full4`, `3_place.odb`        |
-| Hold at SS and FF                        | slack >= 0               | +8.2 ps (at FF)                            | signoff, run `full4` after ECO    |
-| Port register skew                       | 5% of the period         | 21.5 ps (limit 44.45)                      | signoff, run `full4` after ECO    |
-| Static IR drop                           | 3% a rail                | 2.38% at the worse rail                    | signoff, run `full4` after ECO    |
-| DRC, LVS                                 | clean                    | pass, pass                                 | signoff, run `full4` after ECO    |
-| Standard cells                           | about 50,000             | **89,988** after routing and ECO           | run `full4` after ECO             |
-| Starting utilization, outline            | 53%, 1.6:1               | 55.5% in the frozen core of 182.3 x 113.9 um | run `full4`, floorplan            |
-| Clock-gated flops                        | at least 90%             | 95.6%                                      | `make check-netlist`, run `full4` |
-| SLVT share                               | at most 32%              | 17.4% of standard cells                    | `make check-netlist`, run `full4` |
-| Idle standard-cell power                 | at most 15% of full load | 7.1% (3.48 of 49.25 mW, typical)           | `make power-ratios`, run `full4`  |
-| Half-load standard-cell power            | at most 65% of full load | 57.6% (28.36 mW)                           | `make power-ratios`, run `full4`  |
-| Scan chains                              | 17, synchronisers out    | 17 chains of 98 to 332 flops, flush and pattern pass | `make scan-sim`, run `full4`      |
-| Control outputs after reset              | known                    | known in 450 + 562 + 562 samples, 3 release orders | `make reset-sim`, run `full4`     |
+| Input-to-output latency                  | at most 44, same in every run | 44 in all twelve runs, RTL and both netlists | signoff bench, gatesim and goals |
+| Frequency loop latency                   | at most 24 cycles        | 21 (22 in the budget table's count)                                   | `make check-loop-latency`, `full5` |
+| Bench lines, branches                    | 90%, 90%                 | 100%, 99.6% (226 of 227)                   | signoff coverage, `full5`         |
+| Mutants caught                           | 85% of 30, 70% of 20     | 28 of 30, 19 of 20                         | signoff mutants, `full5`          |
+| Main clock setup at SS, OCV 5%           | 889 ps, slack >= 0       | +21.1 ps, extracted                        | signoff, `full5`                  |
+| Placed timing before repair              | WNS no worse than -44 ps | -39.5 ps, TNS -0.67 ns                     | `full5`, `3_place.odb`            |
+| Hold at SS, TT and FF                    | slack >= 0               | +9.8 ps (at FF)                            | signoff, `full5`                  |
+| Port register skew                       | 5% of the period         | 32.7 ps (limit 44.45)                      | signoff, `full5`                  |
+| Clock-pin slew at TT                     | at most 60 ps            | 43.2 ps                                    | signoff, `full5`                  |
+| Static IR drop                           | 3% a rail                | 2.38% at the worse rail                    | signoff, `full5`                  |
+| DRC, LVS                                 | clean                    | pass, pass                                 | signoff, `full5`                  |
+| Die area (frozen outline)                | at most 22,070.2 um2     | 22,070.2 um2 (186.624 x 118.260 um)         | signoff goals, `full5`            |
+| Standard cells                           | about 50,000 planned; corrected to about 86,000 (specification, section 12.3) | **85,566** after routing and ECO | signoff placement, `full5` |
+| Utilization of the frozen core           | 53% at the start         | Sized at 52.9% at the freeze (run `full2`); run `full5` fills 57.1% of the core of 182.304 x 113.940 um, register files included | signoff placement, `full5` |
+| Clock-gated flops                        | at least 90%             | 95.6%                                  | `make check-netlist`, `full5`     |
+| SLVT share                               | at most 32%              | 13.0% of standard cells                                   | `make check-netlist`, `full5`     |
+| Idle standard-cell power                 | at most 15% of full load | 7.1% (3.42 of 48.36 mW, TT)                | `make power-ratios`, `full5`      |
+| Half-load standard-cell power            | at most 65% of full load | 57.5% (27.80 mW)                           | `make power-ratios`, `full5`      |
+| Scan chains                              | 17, synchronisers out    | 17 chains of 98 to 332 flops, flush and pattern pass                                   | `make scan-sim`, `full5`          |
+| Control outputs after reset              | known                    | known in 450 + 562 + 562 samples, 3 release orders                                  | `make reset-sim`, `full5`         |
 
-Register file power (10 mW at full load) and the IR drop rest on the
-register files' planning figures (2.0 and 1.0 mW) and typical-only view,
-so they are estimates.
+Register file power and the IR drop rest on the register files' planning
+figures (2.0 and 1.0 mW a macro) and typical-only view, so they are
+estimates. Sign-off's power figure (95.0 mW) counts the register files'
+placeholder Liberty as well as the planning figures; the chip's budget
+should use 58.4 mW an instance (integration notes, section 7).
+
+## Closed and open
+
+Closed on run `full5`: sign-off from a clean checkout by one target, the
+reset fault of the crossings with its directed cases and the reset sweep,
+the negative rail of the frequency word, the corrected planned size, the
+cause of the ECO's DRT-1231 stops, the power grid table, stand-alone SDC
+views, and the integration notes (pin order, latency, clocking, power at
+three loads, supply).
+
+Open:
+
+- The Liberty views read the hold of the equalizer inputs about 30 ps
+  better at SS (14 ps at FF) than flat timing, and hold no setup arc on
+  `scan_in[15:0]`, `scan_en` or `test_mode` (integration notes, section
+  1.1). The chip must time those ports flat or with margin.
+- The ECO leaves the four `g_valid[*].valid_0` registers 25 to 33 ps late,
+  which sets the port skew at 32.7 ps against 44.45 ps.
+- The ECO's `repair_design` stops with RSZ-0074 on a net that its hold
+  repair split, and is skipped with its violators reported (none on run
+  `full5`); sign-off's electrical check judges slew, load and fanout.
+- The margin is held by a wall of paths: 43 endpoints under 25 ps and 394
+  under 50 ps at SS, in the CORDIC stages and the derotator products
+  (record 2.20). Placement varies from run to run: the same flow placed
+  run `full4` at +8.7 ps and run `full5` at -39.5 ps.
+- The M8 and M9 straps stand 0.7 um apart, under the kit's 1.0 um rule
+  beside a wide strap, which sign-off does not judge (specification,
+  section 11.1).
+- Known weaknesses of the verification plan (section 8): the bench has no
+  delays, a ring reset alone is swept at four `clk` phases, releases are
+  not swept, one control mutant survives as equivalent, the NCO copies do
+  not correct themselves, the scan simulation has no delays, and the power
+  windows are the project's own.
+
+## Hand-off views
+
+`make views` (also run by `make signoff`) writes into `build/views`:
+
+| View                              | File                                          |
+|-----------------------------------|-----------------------------------------------|
+| Layout                            | `outwash_cpr.gds`                             |
+| Abstract, signal pins and M9 supply pins | `outwash_cpr.lef`                      |
+| Timing at SS and FF               | `outwash_cpr_slow.lib`, `outwash_cpr_fast.lib` |
+| Final netlist                     | `outwash_cpr.v`                               |
+| Parasitics at each corner         | `outwash_cpr_slow.spef`, `outwash_cpr_fast.spef` |
+| Constraints of each mode          | `outwash_cpr_func.sdc`, `outwash_cpr_shift.sdc` |
+
+Each SDC view is read back alone with the view netlist and must leave no
+endpoint unconstrained (`scripts/check_views.tcl`), and the LEF's pin
+sides, layers and obstructions are held to the floorplan
+(`scripts/lef_summary.py`). `make signoff` from a clean checkout rebuilds
+them with everything else.
 
 ## Running
 
