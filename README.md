@@ -131,6 +131,21 @@ sides, layers and obstructions are held to the floorplan
 (`scripts/lef_summary.py`). `make signoff` from a clean checkout rebuilds
 them with everything else.
 
+## Release 1.0
+
+Release 1.0 of `outwash_cpr` is commit e43a0da, run `full5`. On the build
+of that commit, `make signoff RELEASE=1` skipped all eight stages by their
+stamps and ran `signoff run --release`, which applies the release bars and
+fails on any open item. It ended in **SIGNOFF PASS** (29 checks passed,
+the record among them with 18 of 18 figures within 2% of
+`runs/signoff.csv`; not applicable: lock, frozen, antenna, rebuilt,
+levels), and every check of the project passed after it
+(`runs/runs.rst`, section 2.22). The released views are those of the
+table above, built by `make views` from that commit. The verification
+plan's known weaknesses (section 8) and the open items above stand with
+the release. Later changes to the block start from that commit, which
+rebuilds with `make signoff` from a clean checkout.
+
 ## Running
 
 The tools the project needs are the installed `signoff` command (the
@@ -149,7 +164,8 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make check-netlist`, `check-layout`, `check-loop-latency` | The project's target checks on the final database and the RTL |
 | `make scan-sim`, `reset-sim`, `power-ratios` | The project's gate-level checks on the final database (scan shift, outputs after reset, idle and half-load power) |
 | `make views`         | Adds GDS, LEF, Liberty, netlist, SPEF and SDC into `build/views`       |
-| `make signoff`       | The release target: every stage that changed up to the views, then the `signoff` command with every check in both modes at every corner, then every check of the project; any miss fails it. `RECORD=1` writes `runs/signoff.csv` from the run |
+| `make unit-sizes`, `port-clocks`, `integration-tables`, `units-picture` | Standard cells by unit, clock arrival at the port registers, the generated tables of the integration notes, and the layout by unit, from the final database |
+| `make signoff`       | The release target: every stage that changed up to the views, then the `signoff` command with every check in both modes at every corner, then every check of the project; any miss fails it. `RECORD=1` writes `runs/signoff.csv` from the run, and `RELEASE=1` applies the release bars |
 
 The flow runs at eight threads (`CORES` in the Makefile, fixed), so that a
 rebuild repeats a run exactly.
