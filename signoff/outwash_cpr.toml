@@ -92,9 +92,10 @@ workload = "test=workload"
 mode     = "func"
 
 # Flip-chip bumps of 16 um sit on a staggered grid, each rail about 50 um
-# apart, in four rows 28 um apart. Each pad covers three M9 straps of its
-# rail, 5.4 um apart, and feeds each at four points 4 um apart along it.
-# The x positions are strap centres, counted from the die's west edge.
+# apart, in four rows 28 um apart. Each pad feeds the M9 straps of its rail
+# that lie under it at four points 4 um apart along each. The x positions
+# are strap centres, counted from the die's west edge.
+# Begin of the table written by scripts/ir_sources.tcl (make ir-sources)
 [power.sources]
 VDD = [
   ["M9", 24.56, 12.0], ["M9", 24.56, 16.0], ["M9", 24.56, 20.0], ["M9", 24.56, 24.0],
@@ -148,6 +149,7 @@ VSS = [
   ["M9", 113.66, 96.0], ["M9", 113.66, 100.0], ["M9", 113.66, 104.0], ["M9", 113.66, 108.0],
   ["M9", 119.06, 96.0], ["M9", 119.06, 100.0], ["M9", 119.06, 104.0], ["M9", 119.06, 108.0],
 ]
+# End of the table written by scripts/ir_sources.tcl
 
 # -----------------------------------------------------------------------------
 # Faults

@@ -25,12 +25,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
-# M8 and M9 carry the block's whole current from the bumps at about
-# 4.6 W/mm2. Straps of 1.6 um every 21.6 um dropped 6.0% on VDD and 6.9% on
-# VSS at sign-off, so each rail now has 2 um straps, the widest the layers
-# allow, every 5.4 um, VDD first.
-add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 0.7   -pitch 5.4  -offset 6.2 -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 0.7   -pitch 5.4  -offset 6.2 -starts_with POWER
+# M8 and M9 carry the block's whole current from the bumps. Each rail has
+# a strap every 5.4 um, VDD first. A strap of 1 um or wider needs 1.0 um to
+# its neighbours (M8.S.8 and M9.S.8), so the straps are 1.6 um wide with
+# 1.1 um gaps on both sides. The offset places the first strap's centre, so
+# every strap keeps the centre that the 2 um straps of release 1.0 had.
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.1   -pitch 5.4  -offset 6.2 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.1   -pitch 5.4  -offset 6.2 -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
