@@ -265,17 +265,16 @@ for {set round 0} {$round < 2} {incr round} {
 log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
 reannotate
 
-# repair_design can stop with RSZ-0074 before its first change, when a net
-# that the repairs above split has no global route yet (run full5). It
-# repaired nothing in run full4, and sign-off judges slew, load and fanout,
-# so the ECO then reports the violators and goes on.
-if {[catch {log_cmd repair_design -verbose} message]} {
-  if {![string match *RSZ-0074* $message]} {
-    error $message
-  }
-  utl::warn FLW 9523 "eco: repair_design stopped with RSZ-0074, slew and load not repaired"
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
+# repair_design builds a net's tree from its global route when the timing
+# reads routed parasitics, and on a routed database those routes are
+# rebuilt from the guides. In run full5 the route rebuilt for net10323, a
+# placement buffer's net that the ECO had not changed, reached one of its
+# five loads, and repair_design stopped on it with RSZ-0074. Placement
+# estimates give every net a Steiner tree, so repair_design reads them, and
+# the SPEF is read again after it.
+log_cmd estimate_parasitics -placement
+log_cmd repair_design -verbose
+reannotate
 
 report_slack repaired
 report_offsets repaired $port_registers
