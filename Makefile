@@ -29,7 +29,7 @@ CHECK = FLOW_SDC=$(CURDIR)/flow/constraints/outwash_cpr.sdc RESULTS_DIR=$(RESULT
 .PHONY: cases bench synth floorplan place cts route final eco views signoff \
         ci-place early check-floorplan check-layout check-netlist check-loop-latency \
         project-checks unit-sizes clean-flow test picture scan-sim reset-sim power-ratios \
-        port-clocks integration-tables units-picture $(addprefix stage-,$(STAGES))
+        port-clocks integration-tables units-picture ir-sources check-ir-sources $(addprefix stage-,$(STAGES))
 
 #==============================================================================
 # Model and bench
@@ -221,6 +221,15 @@ python3 scripts/lef_summary.py $(VIEWS)/outwash_cpr.lef > $(LOGS)/lef_summary.lo
   status=$$?; cat $(LOGS)/lef_summary.log; exit $$status
 endef
 
+# Bump feed points of the sign-off IR run, from the M9 straps of the final
+# database. ir-sources writes the table into the sign-off configuration and
+# check-ir-sources fails when the committed table differs from the layout.
+ir-sources check-ir-sources:
+	mkdir -p $(LOGS)
+	DATABASE=$(FINAL_DB) CONFIG=$(CONFIG) MODE=$(if $(filter ir-sources,$@),write,check) \
+	  openroad -no_init -exit scripts/ir_sources.tcl 2>&1 | tee $(LOGS)/$@.log
+	grep -q 'ir_sources: 0 misses' $(LOGS)/$@.log
+
 # Clock arrival at the port registers, one corner a session
 port-clocks:
 	for corner in SS TT FF; do \
@@ -286,7 +295,7 @@ check-loop-latency:
 	vvp -n $(BUILD)/loop_latency/loop_latency.vvp | tee $(BUILD)/loop_latency/loop_latency.log
 	grep -q 'loop_latency: 0 misses' $(BUILD)/loop_latency/loop_latency.log
 
-project-checks: check-netlist check-layout check-loop-latency scan-sim reset-sim power-ratios
+project-checks: check-netlist check-layout check-ir-sources check-loop-latency scan-sim reset-sim power-ratios
 
 # Standard cells and area of each unit in the final database
 unit-sizes:
@@ -342,7 +351,8 @@ reset-sim:
 	done
 
 # The dumps are large, so each is cut to its window at once and all are
-# removed after the power run.
+# removed after the power runs. TT judges the ratios and FF gives the same
+# figures for the chip's budget.
 power-ratios:
 	rm -rf $(GATE)/power
 	mkdir -p $(GATE)/power
@@ -359,12 +369,15 @@ power-ratios:
 	  python3 scripts/vcd_window.py $(GATE)/power/$$1.full.vcd $(GATE)/power/$$1.vcd --from-ns $$2 --to-ns $$3 || exit 1; \
 	  rm $(GATE)/power/$$1.full.vcd; \
 	done
-	DATABASE=$(GATE_DB) SPEF=$(GATE_SPEF) CLOCK_TREE=$(CLOCK_TREE) FLOW_HOME=$(FLOW_HOME) \
-	  FLOW_SDC=flow/constraints/outwash_cpr.sdc FULL_VCD=$(GATE)/power/workload.vcd \
-	  HALF_VCD=$(GATE)/power/half_first.vcd IDLE_VCD=$(GATE)/power/idle.vcd \
-	  openroad -no_init -exit scripts/power_ratios.tcl 2>&1 | tee $(GATE)/power/power.log
+	for corner in TT FF; do \
+	  CORNER=$$corner DATABASE=$(GATE_DB) SPEF=$(GATE_SPEF) CLOCK_TREE=$(CLOCK_TREE) FLOW_HOME=$(FLOW_HOME) \
+	    FLOW_SDC=flow/constraints/outwash_cpr.sdc FULL_VCD=$(GATE)/power/workload.vcd \
+	    HALF_VCD=$(GATE)/power/half_first.vcd IDLE_VCD=$(GATE)/power/idle.vcd \
+	    openroad -no_init -exit scripts/power_ratios.tcl 2>&1 | tee $(GATE)/power/power_$$corner.log; \
+	done
 	rm -f $(GATE)/power/*.vcd
-	grep -q 'POWER PASS' $(GATE)/power/power.log
+	grep -q 'POWER PASS' $(GATE)/power/power_TT.log
+	grep -q 'POWER PASS' $(GATE)/power/power_FF.log
 
 #==============================================================================
 # Continuous integration

@@ -4,9 +4,17 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# Typical corner, as for the sign-off power figure
+# TT judges the ratios, as the sign-off power figure is taken there. FF
+# gives the same three figures for the chip's supply and thermal budget.
+# The kit's second SIMPLE_RVT_FF library (250407) is left out, as sign-off
+# leaves it out.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "TT"}]
+if {$corner ni {TT FF}} {
+  error "power_ratios: unknown corner $corner"
+}
 source $platform/liberty_suppressions.tcl
-foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_TT_nldm_2*.lib*] {
+set libraries [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_nldm_2*.lib*]
+foreach library [lsearch -all -inline -not -glob $libraries *_250407.*] {
   read_liberty $library
 }
 foreach name {fakeregfile_64x64 fakeregfile_32x46} {
@@ -31,7 +39,7 @@ if {$::env(SPEF) ne ""} {
   set parasitics "ESTIMATED FROM PLACEMENT, not a sign-off figure"
   set note " (parasitics estimated)"
 }
-puts "power: parasitics $parasitics"
+puts "power: corner $corner, parasitics $parasitics"
 
 #==============================================================================
 # Power of each run
@@ -88,10 +96,13 @@ foreach {run vcd} [list full $::env(FULL_VCD) half $::env(HALF_VCD) idle $::env(
 # Ratios
 #==============================================================================
 
+# The ratios are judged at TT and only printed at FF.
 puts [format "power: %-11s %10s %10s  %s" ratio measured limit verdict]
 foreach {run limit} {idle 0.15 half 0.65} {
   set ratio [expr {[dict get $cells_mw $run] / [dict get $cells_mw full]}]
-  if {$ratio <= $limit} {
+  if {$corner ne "TT"} {
+    set verdict "not judged at $corner"
+  } elseif {$ratio <= $limit} {
     set verdict ok
   } else {
     set verdict "POWER MISS"
@@ -103,9 +114,18 @@ foreach {run limit} {idle 0.15 half 0.65} {
 # The register files' Liberty is the kit's placeholder, whose two clock pins
 # draw about 6 mW a macro whenever the clock runs, idle or not. The
 # liberty_ram_mw column is therefore no figure of the macros, and their share
-# is the planning value at full load, apart from the cells.
+# is the planning value at full load, apart from the cells. The planning
+# values are typical, and at FF they are scaled with the square of the
+# supply, 0.77 V against 0.7 V.
 set ram_mw [expr {4 * 2.0 + 2 * 1.0}]
-puts [format "power: register files %.1f mW at full load, estimate from the planning values, not from Liberty" $ram_mw]
+if {$corner eq "FF"} {
+  set ram_mw [expr {$ram_mw * (0.77 / 0.7) ** 2}]
+}
+puts [format "power: register files %.1f mW at full load at %s, estimate from the planning values, not from Liberty" \
+        $ram_mw $corner]
+puts [format "power: instance at %s %.2f mW full, %.2f mW half, %.2f mW idle, register files at their estimate in each" \
+        $corner [expr {[dict get $cells_mw full] + $ram_mw}] [expr {[dict get $cells_mw half] + $ram_mw}] \
+        [expr {[dict get $cells_mw idle] + $ram_mw}]]
 
 if {$misses == 0} {
   puts "POWER PASS$note"
