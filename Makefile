@@ -70,7 +70,8 @@ cts_INPUTS       := $(FLOW_HOOKS)
 route_INPUTS     := $(FLOW_HOOKS)
 final_INPUTS     := $(FLOW_HOOKS)
 eco_INPUTS       := $(ECO_SCRIPTS) flow/scripts/connect_fill.tcl flow/scripts/check_stage.tcl
-views_INPUTS     := $(VIEW_SCRIPTS) flow/constraints/outwash_cpr.sdc scripts/check_views.tcl scripts/lef_summary.py
+views_INPUTS     := $(VIEW_SCRIPTS) flow/constraints/outwash_cpr.sdc scripts/check_views.tcl scripts/lef_summary.py \
+  scripts/view_margins.py scripts/compare_views.tcl doc/integration.rst
 
 # Stage chain
 # Each target builds every stage up to its own; a stage whose inputs are
@@ -197,16 +198,22 @@ ci-place: floorplan
 # Views
 #==============================================================================
 
-# Views are written from the final database after the ECO. Each mode's SDC
-# is then read alone with the view netlist, and the LEF is held to the
-# floorplan's pin sides.
+# Views are written from the final database after the ECO. Parasitics and
+# the LEF come first, one corner to a session, then the SDC of each mode,
+# which is read back alone with the view netlist. The Liberty of each mode
+# and corner is written from that SDC as a late and an early file, and
+# every port group is timed through them and flat. A view that reads
+# better than flat timing, or a figure on one side only, fails the stage.
+# The LEF is held to the floorplan's pin sides.
+VIEW_TIMEOUT := timeout 1800
+
 define stage_views
 mkdir -p $(VIEWS) $(LOGS)
 cp $(RESULTS)/6_final.gds $(VIEWS)/outwash_cpr.gds
 cp $(RESULTS)/6_final.v   $(VIEWS)/outwash_cpr.v
-rm -f $(VIEWS)/outwash_cpr.sdc
+rm -f $(VIEWS)/outwash_cpr.sdc $(VIEWS)/outwash_cpr_*.lib $(LOGS)/compare_*.tsv
 for corner in slow fast; do \
-  VIEW_CORNER=$$corner VIEWS=$(VIEWS) $(CHECK) -threads 4 flow/scripts/write_views.tcl \
+  VIEW_CORNER=$$corner VIEWS=$(VIEWS) LOGS=$(LOGS) $(CHECK) -threads 4 flow/scripts/write_views.tcl \
     > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
 done
 for mode in func shift; do \
@@ -217,6 +224,30 @@ for mode in func shift; do \
   grep -q "check_views: $$mode: 0 misses" $(LOGS)/check_views_$$mode.log \
     || { grep -E '^(MISS|Error)' $(LOGS)/check_views_$$mode.log; exit 1; }; \
 done
+jobs=""; \
+for mode in func shift; do for corner in slow fast; do \
+  { VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS=$(VIEWS) LOGS=$(LOGS) \
+      $(VIEW_TIMEOUT) env $(CHECK) -threads 1 flow/scripts/write_views.tcl \
+    && python3 scripts/view_margins.py $(LOGS)/views_$${mode}_$$corner $$mode $$corner $(VIEWS); \
+  } > $(LOGS)/views_$${mode}_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
+done; done; \
+status=0; for job in $$jobs; do wait $$job || status=1; done; \
+[ $$status -eq 0 ] || { tail -n 3 $(LOGS)/views_*_*.log; exit 1; }
+jobs=""; \
+for mode in func shift; do for corner in slow fast; do \
+  for side in flat view; do \
+    VIEW_SIDE=$$side VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS=$(VIEWS) LOGS=$(LOGS) FLOW_HOME=$(FLOW_HOME) \
+      $(VIEW_TIMEOUT) sta -no_splash -threads 1 -exit scripts/compare_views.tcl \
+      > $(LOGS)/compare_$${side}_$${mode}_$$corner.log 2>&1 || exit 1; \
+    grep -q "^compare_views: $$side $$mode $$corner done" $(LOGS)/compare_$${side}_$${mode}_$$corner.log || exit 1; \
+  done & jobs="$$jobs $$!"; \
+done; done; \
+status=0; for job in $$jobs; do wait $$job || status=1; done; \
+VIEW_SIDE=verdict LOGS=$(LOGS) INTEGRATION_NOTES=doc/integration.rst \
+  sta -no_splash -exit scripts/compare_views.tcl > $(LOGS)/compare_views.log 2>&1; \
+cat $(LOGS)/compare_views.log; \
+[ $$status -eq 0 ] || { echo "compare_views: a session failed, see $(LOGS)/compare_*.log"; exit 1; }; \
+grep -q "^compare_views: 0 misses$$" $(LOGS)/compare_views.log
 python3 scripts/lef_summary.py $(VIEWS)/outwash_cpr.lef > $(LOGS)/lef_summary.log; \
   status=$$?; cat $(LOGS)/lef_summary.log; exit $$status
 endef

@@ -1,41 +1,9 @@
 #==============================================================================
-# compare_views.tcl  Port slack through the Liberty view against flat
+# compare_views.tcl  Port slack through the Liberty views against flat
 #==============================================================================
 
-set side     $::env(VIEW_SIDE)
-set mode     $::env(VIEW_MODE)
-set corner   $::env(VIEW_CORNER)
-set views    $::env(VIEWS)
-set logs     $::env(LOGS)
-set platform $::env(FLOW_HOME)/platforms/asap7
-set suffix   [dict get {slow SS fast FF} $corner]
-set sdc      $views/outwash_cpr_$mode.sdc
-set variant  [expr {[info exists ::env(VIEW_VARIANT)] ? $::env(VIEW_VARIANT) : "budget"}]
-set flat_results $logs/compare_flat_${mode}_${corner}_$variant.tsv
-
-# The ideal variant times both sides as the Liberty view was written: no
-# driving cell on either clock and no derate.
-if {$variant eq "ideal"} {
-  set source_file [open $sdc r]
-  set text [read $source_file]
-  close $source_file
-  set removed 0
-  set lines {}
-  foreach line [split $text "\n"] {
-    if {[string match "set_driving_cell *" $line]} {
-      incr removed [regsub -all {\m(clk|ring_clk) } $line "" line]
-    }
-    lappend lines $line
-  }
-  if {$removed != 2} {
-    error "compare_views: driving cells on clk and ring_clk not found in $sdc"
-  }
-  set text [join $lines "\n"]
-  set sdc $logs/compare_views_${mode}_ideal.sdc
-  set target_file [open $sdc w]
-  puts -nonewline $target_file $text
-  close $target_file
-}
+set side $::env(VIEW_SIDE)
+set logs $::env(LOGS)
 
 # Port groups, each timed from or to its ports. Chain 16 is on ring_clk.
 set main_scan_in  [lmap chain [lsearch -all [lrepeat 16 x] x] { string cat "scan_in\[" $chain "\]" }]
@@ -49,28 +17,117 @@ set groups [list \
   scan_outputs  to   $main_scan_out \
   ring_scan_in  from {scan_in[16]} \
   ring_scan_out to   {scan_out[16]} \
-  resets        from {rst_n ring_rst_n}]
+  resets        from {rst_n ring_rst_n} \
+  controls      from {scan_en test_mode}]
+set controls {scan_en test_mode}
+set layout "%-13s %-6s %-6s %-3s %9s %9s %10s  %s"
+
+#==============================================================================
+# Verdict
+#==============================================================================
+
+# Each group and check must read no better than flat timing, within the
+# tolerance, and no worse than the limit unless the integration notes
+# (section 1.1) give the cause for that group, check and mode.
+if {$side eq "verdict"} {
+  set tolerance 1.0
+  set limit 30.0
+  set misses 0
+  set allowed {}
+  set notes [open $::env(INTEGRATION_NOTES) r]
+  set in_section 0
+  while {[gets $notes line] >= 0} {
+    if {[regexp {^1\.1 } $line]} {
+      set in_section 1
+    } elseif {$in_section && [regexp {^[0-9]+(\.[0-9]+)* } $line]} {
+      break
+    }
+    if {$in_section && [regexp {^``(\w+)``\s+(setup|hold)\s+(func|shift|both)\s+\S} $line -> group check mode]} {
+      foreach each [expr {$mode eq "both" ? {func shift} : [list $mode]}] {
+        dict set allowed $group $check $each 1
+      }
+    }
+  }
+  close $notes
+  puts [format $layout group check mode cnr view flat difference verdict]
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set path $logs/compare_views_${mode}_$corner.tsv
+      if {![file exists $path]} {
+        puts "MISS $mode $corner: no figures ($path missing)"
+        incr misses
+        continue
+      }
+      set rows {}
+      set file [open $path r]
+      while {[gets $file line] >= 0} {
+        set fields [split $line "\t"]
+        if {[llength $fields] != 5 || [lindex $fields 1] ni {setup hold}} {
+          puts "MISS $mode $corner: line not understood: $line"
+          incr misses
+          continue
+        }
+        dict set rows [lindex $fields 0] [lindex $fields 1] [lrange $fields 2 end]
+      }
+      close $file
+      foreach {group direction ports} $groups {
+        foreach check {setup hold} {
+          if {![dict exists $rows $group $check]} {
+            puts "MISS $mode $corner: no row for $group $check"
+            incr misses
+            continue
+          }
+          lassign [dict get $rows $group $check] view flat untimed
+          set difference -
+          if {$view eq "none" && $flat eq "none"} {
+            set verdict [expr {$untimed ne "" ? "not timed: $untimed" : "MISS no figure on either side"}]
+          } elseif {$view eq "none" || $flat eq "none"} {
+            set verdict [expr {$untimed ne "" ? "not timed: $untimed (one side only)" : "MISS figure on one side only"}]
+          } else {
+            set difference [format %.1f [expr {$view - $flat}]]
+            if {$difference > $tolerance} {
+              set verdict "MISS reads better than flat"
+            } elseif {$difference < -$limit && ![dict exists $allowed $group $check $mode]} {
+              set verdict "MISS more than $limit ps worse, no cause given"
+            } elseif {$difference < -$limit} {
+              set verdict "ok, cause in the integration notes"
+            } else {
+              set verdict ok
+            }
+          }
+          if {[string match "MISS*" $verdict]} {
+            incr misses
+          }
+          set shown [lmap value [list $view $flat] { expr {$value eq "none" ? $value : [format %.1f $value]} }]
+          puts [format $layout $group $check $mode [dict get {slow SS fast FF} $corner] {*}$shown $difference $verdict]
+        }
+      }
+    }
+  }
+  puts "compare_views: $misses misses"
+  exit [expr {$misses > 0}]
+}
 
 #==============================================================================
 # Libraries
 #==============================================================================
 
-# The sequential libraries are read without the clock gate's when condition,
-# as in check_views.tcl, so that shift mode times the gated registers.
+set views    $::env(VIEWS)
+set mode     $::env(VIEW_MODE)
+set corner   $::env(VIEW_CORNER)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set suffix   [dict get {slow SS fast FF} $corner]
+set sdc      $views/outwash_cpr_$mode.sdc
+set flat_results $logs/compare_flat_${mode}_$corner.tsv
+
+# The sequential libraries are read without the clock gate's when
+# condition, as in check_views.tcl, so that shift mode times the gated
+# registers. The copies are the ones that write_views.tcl left.
 sta::suppress_msg_id 1212
-set patched $logs/view_liberty
-file mkdir $patched
 set sources [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${suffix}_nldm_2*.lib*]
 foreach library [lsearch -all -inline -not -glob $sources *_250407.*] {
   if {[string match *_SEQ_* $library]} {
-    set source_file [open $library r]
-    set text [read $source_file]
-    close $source_file
-    regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text
-    set library $patched/[file tail $library]
-    set target_file [open $library w]
-    puts -nonewline $target_file $text
-    close $target_file
+    set library $logs/view_liberty/[file tail $library]
   }
   read_liberty $library
 }
@@ -78,6 +135,35 @@ foreach library [lsearch -all -inline -not -glob $sources *_250407.*] {
 #==============================================================================
 # Design and constraints
 #==============================================================================
+
+# Checks that the SDC leaves untimed, by port: case analysis and false paths
+# of one check from or to ports
+set untimed {}
+set source_file [open $sdc r]
+set command ""
+foreach line [split [read $source_file] "\n"] {
+  if {$command eq "" && [string match "#*" [string trim $line]]} {
+    continue
+  }
+  append command $line "\n"
+  if {![info complete $command]} {
+    continue
+  }
+  set command [string trim $command]
+  if {[regexp {^set_case_analysis (\S+) \[get_ports \{([^\}]*)\}\]$} $command -> value ports]} {
+    foreach port $ports {
+      foreach check {setup hold} {
+        dict set untimed $port $check "set_case_analysis $value"
+      }
+    }
+  } elseif {[regexp {^set_false_path -(setup|hold) -(from|to) \[get_ports \{([^\}]*)\}\]$} $command -> check direction ports]} {
+    foreach port $ports {
+      dict set untimed $port $check "set_false_path -$check"
+    }
+  }
+  set command ""
+}
+close $source_file
 
 if {$side eq "flat"} {
   foreach name {fakeregfile_64x64 fakeregfile_32x46} {
@@ -87,16 +173,9 @@ if {$side eq "flat"} {
   link_design outwash_cpr
   read_spef $views/outwash_cpr_$corner.spef
   read_sdc $sdc
-  if {$variant eq "ideal"} {
-    set register_files [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_32x46}]
-    foreach bound {early late} {
-      set_timing_derate -$bound 1.0 -cell_delay
-      set_timing_derate -$bound 1.0 -net_delay
-      set_timing_derate -$bound 1.0 -cell_delay $register_files
-    }
-  }
 } else {
-  read_liberty $views/outwash_cpr_$corner.lib
+  read_liberty -max $views/outwash_cpr_${mode}_${corner}_late.lib
+  read_liberty -min $views/outwash_cpr_${mode}_${corner}_early.lib
 
   # Wrapper with the macro as its only cell, ports named as the block's
   set netlist [open $views/outwash_cpr.v r]
@@ -110,7 +189,7 @@ if {$side eq "flat"} {
   }
   close $netlist
   set ports [lmap line $header { string trimright [lindex $line end] ";" }]
-  set wrapper_file $logs/compare_views_top.v
+  set wrapper_file $logs/compare_views_top_${mode}_$corner.v
   set wrapper [open $wrapper_file w]
   puts $wrapper "module views_top ([join $ports {, }]);"
   puts $wrapper [join $header "\n"]
@@ -120,12 +199,12 @@ if {$side eq "flat"} {
   read_verilog $wrapper_file
   link_design views_top
 
-  # The view SDC without the block's inner pins. A port delay that counts
-  # from a register's clock pin counts here from the clock edge at the
-  # macro's pin, moved by that register's clock arrival in flat timing.
-  # The exceptions on inner pins and the register files' derates are in
-  # the model already. The global derates are left out, and applied once
-  # the model's own figures are taken.
+  # The view SDC without the block's inner pins, as a chip would read it. A
+  # port delay that counts from a register's clock pin counts here from
+  # the clock edge at the macro's pin, moved by that register's clock
+  # arrival in flat timing. The exceptions on inner pins and every derate
+  # inside the block are in the views already, so the macro cell itself
+  # takes no derate.
   set latency {}
   set flat_file [open $flat_results r]
   while {[gets $flat_file line] >= 0} {
@@ -145,7 +224,6 @@ if {$side eq "flat"} {
   }
 
   set source_file [open $sdc r]
-  set derates {}
   set line ""
   foreach part [split [read $source_file] "\n"] {
     append line $part "\n"
@@ -155,10 +233,7 @@ if {$side eq "flat"} {
     set line [string trim $line]
     set command [lindex [split $line] 0]
     if {$line eq "" || [string match "#*" $line]} {
-    } elseif {$command eq "set_timing_derate"} {
-      if {![string match "*get_lib_cells*" $line]} {
-        lappend derates $line
-      }
+    } elseif {$command eq "set_timing_derate" && [string match "*get_lib_cells*" $line]} {
     } elseif {$command in {set_input_delay set_output_delay} && [string match "*-reference_pin*" $line]} {
       regexp -- {-clock (\S+)} $line -> clock
       set line [regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $line ""]
@@ -178,6 +253,9 @@ if {$side eq "flat"} {
     set line ""
   }
   close $source_file
+  foreach bound {early late} {
+    set_timing_derate -$bound 1.0 -cell_delay [get_lib_cells */outwash_cpr]
+  }
 }
 
 #==============================================================================
@@ -200,17 +278,23 @@ proc worst {check direction ports} {
   return $best
 }
 
+# Worst slack of every group. The static controls are taken last, with
+# their case analysis removed, as the views carry their arcs for a chip
+# that times its scan enable.
 set results {}
-proc take {label} {
-  upvar results results groups groups
-  foreach {group direction ports} $groups {
-    foreach check {max min} {
-      set found [worst $check $direction $ports]
-      if {[llength $found]} {
-        dict set results $label $group $check $found
-      }
-    }
+foreach {group direction ports} $groups {
+  if {$group eq "controls"} {
+    continue
   }
+  foreach check {max min} {
+    dict set results $group $check [worst $check $direction $ports]
+  }
+}
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports $controls]
+}
+foreach check {max min} {
+  dict set results controls $check [worst $check from $controls]
 }
 
 if {$side eq "flat"} {
@@ -224,8 +308,6 @@ if {$side eq "flat"} {
     }
   }
   close $source_file
-  report_worst_slack -max
-  report_worst_slack -min
   dict for {clock pin} $references {
     set vertex [lindex [[get_pins $pin] vertices] 0]
     foreach bound {max min} {
@@ -238,79 +320,63 @@ if {$side eq "flat"} {
         }
       }
       $paths finish
+      if {$extreme eq ""} {
+        error "compare_views: no clock arrival at $pin"
+      }
       puts $output [join [list latency $clock $bound [format %.3f $extreme] $pin] "\t"]
       puts [format "latency %-9s %s %8.3f ps at %s" $clock $bound $extreme $pin]
     }
   }
-  take flat
-  dict for {group checks} [dict get $results flat] {
-    dict for {check found} $checks {
-      puts $output [join [list slack $group $check {*}$found] "\t"]
-    }
-  }
   close $output
-  foreach {group direction ports} $groups {
-    foreach check {max min} {
-      if {[dict exists $results flat $group $check]} {
-        report_checks -$direction [get_ports $ports] -path_delay $check -format full_clock_expanded -digits 3
-      }
-    }
-  }
-  puts "compare_views: flat $mode $corner written to $flat_results"
-  exit 0
 }
 
-take liberty
-if {$variant ne "ideal"} {
-  foreach line $derates {
-    eval $line
-  }
-}
-take derated
-
-set flat {}
-set flat_file [open $flat_results r]
-while {[gets $flat_file line] >= 0} {
-  set fields [split $line "\t"]
-  if {[lindex $fields 0] eq "slack"} {
-    dict set flat [lindex $fields 1] [lindex $fields 2] [lindex $fields 3]
-  }
-}
-close $flat_file
-
-proc shown {value} {
-  expr {$value eq "none" ? $value : [format %.1f $value]}
-}
-
-set output [open $logs/compare_views_${mode}_${corner}_$variant.tsv w]
-set layout "%-13s %-6s %-6s %9s %9s %11s %12s"
-puts [format $layout group check corner liberty flat difference "lib derated"]
-foreach {group direction ports} $groups {
-  foreach check {max min} {
-    set name [dict get {max setup min hold} $check]
-    set values {}
-    foreach label {liberty derated} {
-      lappend values [expr {[dict exists $results $label $group $check] ? [lindex [dict get $results $label $group $check] 0] : "none"}]
-    }
-    lappend values [expr {[dict exists $flat $group $check] ? [dict get $flat $group $check] : "none"}]
-    lassign $values liberty_slack derated_slack flat_slack
-    if {$liberty_slack ne "none" && $flat_slack ne "none"} {
-      set difference [format %.1f [expr {$liberty_slack - $flat_slack}]]
-    } else {
-      set difference "-"
-    }
-    set row [list $group $name $suffix [shown $liberty_slack] [shown $flat_slack] $difference \
-               [shown $derated_slack]]
-    puts [format $layout {*}$row]
-    puts $output [join $row "\t"]
+set output [open $logs/compare_${side}_${mode}_$corner.tsv [expr {$side eq "flat" ? "a" : "w"}]]
+dict for {group checks} $results {
+  dict for {check found} $checks {
+    puts $output [join [list slack $group $check {*}[expr {[llength $found] ? $found : "none"}]] "\t"]
+    puts [format "%-13s %-6s %s" $group $check [expr {[llength $found] ? $found : "none"}]]
   }
 }
 close $output
+
+if {$side eq "view"} {
+  # Figures of both sides, with the reason where the SDC leaves a check
+  # untimed for every port of the group
+  set flat {}
+  set flat_file [open $flat_results r]
+  while {[gets $flat_file line] >= 0} {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] eq "slack"} {
+      dict set flat [lindex $fields 1] [lindex $fields 2] [lindex $fields 3]
+    }
+  }
+  close $flat_file
+  set output [open $logs/compare_views_${mode}_$corner.tsv w]
+  foreach {group direction ports} $groups {
+    foreach check {max min} {
+      set name [dict get {max setup min hold} $check]
+      set reasons [lsort -unique [lmap port [get_ports $ports] {
+        set port [get_full_name $port]
+        expr {[dict exists $untimed $port $name] ? [dict get $untimed $port $name] : "timed"}
+      }]]
+      set reason [expr {"timed" in $reasons ? "" : [join $reasons ", "]}]
+      set found [dict get $results $group $check]
+      set view [expr {[llength $found] ? [lindex $found 0] : "none"}]
+      set flat_slack [expr {[dict exists $flat $group $check] ? [dict get $flat $group $check] : "missing"}]
+      if {$flat_slack eq "missing"} {
+        error "compare_views: no flat figure for $group $check"
+      }
+      puts $output [join [list $group $name $view $flat_slack $reason] "\t"]
+    }
+  }
+  close $output
+}
+
 foreach {group direction ports} $groups {
   foreach check {max min} {
-    if {[dict exists $results liberty $group $check]} {
+    if {[llength [dict get $results $group $check]]} {
       report_checks -$direction [get_ports $ports] -path_delay $check -format full_clock_expanded -digits 3
     }
   }
 }
-exit 0
+puts "compare_views: $side $mode $corner done"
