@@ -360,6 +360,9 @@ if {$side eq "view"} {
         expr {[dict exists $untimed $port $name] ? [dict get $untimed $port $name] : "timed"}
       }]]
       set reason [expr {"timed" in $reasons ? "" : [join $reasons ", "]}]
+      if {$group eq "controls" && $mode eq "shift"} {
+        set reason ""
+      }
       set found [dict get $results $group $check]
       set view [expr {[llength $found] ? [lindex $found 0] : "none"}]
       set flat_slack [expr {[dict exists $flat $group $check] ? [dict get $flat $group $check] : "missing"}]
