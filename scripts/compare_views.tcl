@@ -348,6 +348,8 @@ if {$side eq "view"} {
     set fields [split $line "\t"]
     if {[lindex $fields 0] eq "slack"} {
       dict set flat [lindex $fields 1] [lindex $fields 2] [lindex $fields 3]
+    } elseif {[lindex $fields 0] ne "latency"} {
+      error "compare_views: line not understood in $flat_results: $line"
     }
   }
   close $flat_file

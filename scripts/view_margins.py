@@ -193,8 +193,7 @@ def main():
 
     transitions, derates, margins, arrivals, controls = read_margins(f'{prefix}.margins')
     used = set()
-    sources = {model: parse(f'{prefix}.{model}.lib').groups('cell')[0] for model in ('setup', 'hold')}
-    source_arcs = {model: arcs(cell) for model, cell in sources.items()}
+    source_arcs = {model: arcs(parse(f'{prefix}.{model}.lib').groups('cell')[0]) for model in ('setup', 'hold')}
     if set(source_arcs['setup']) != set(source_arcs['hold']):
         fail('the setup and hold models differ in their arcs')
     if controls:
@@ -259,6 +258,8 @@ def main():
                 fail(f'{pin}: arc of type {kind} not handled')
 
         library.name = f'outwash_cpr_{arguments.mode}_{arguments.corner}_{bound}'
+        if library.attribute('comment') is None:
+            fail('the model has no comment attribute to hold the origin')
         for position, item in enumerate(library.items):
             if isinstance(item, tuple) and item[1] == 'comment':
                 library.items[position] = (
