@@ -28,8 +28,8 @@ clock-to-output arc was 37.3 ps longer at SS and 15.7 ps longer at FF
 (``fec_valid``, run full3), which would read hold on the macro's outputs that
 much better than flat timing.
 
-1.1 Constraint views
---------------------
+1.1 Constraint and timing views
+-------------------------------
 
 ``outwash_cpr_func.sdc`` and ``outwash_cpr_shift.sdc`` hold the block's
 constraints as sign-off reads them in each mode, in ps and fF, and can be
@@ -47,10 +47,116 @@ Port delays        Equalizer 400 ps and FEC 355 ps in func, 5 ns in   None, sinc
 =================  =================================================  ====================================
 
 Clocks, uncertainty, derates, case analysis and the exceptions inside the
-block are kept. Note that the Liberty views carry no derate and assume
-an ideal edge at ``clk``, so on run full5 they read the equalizer
-inputs' hold 30.4 ps better at SS and 13.9 ps better at FF than flat timing,
-and hold no setup check for ``scan_in[15:0]``.
+block are kept.
+
+The Liberty views are written from the SDC view of their own mode, a late
+and an early file for each mode and corner. OpenSTA takes one timing arc
+per pin pair for both setup and hold, so the chip reads the late file
+with ``read_liberty -max`` and the early file with ``read_liberty -min``
+into the scene of that mode and corner. The following table gives the
+files.
+
+======  ======  ====================================  =====================================
+Mode    Corner  ``read_liberty -max``                 ``read_liberty -min``
+======  ======  ====================================  =====================================
+func    SS      ``outwash_cpr_func_slow_late.lib``    ``outwash_cpr_func_slow_early.lib``
+func    FF      ``outwash_cpr_func_fast_late.lib``    ``outwash_cpr_func_fast_early.lib``
+shift   SS      ``outwash_cpr_shift_slow_late.lib``   ``outwash_cpr_shift_slow_early.lib``
+shift   FF      ``outwash_cpr_shift_fast_late.lib``   ``outwash_cpr_shift_fast_early.lib``
+======  ======  ====================================  =====================================
+
+Both files of a pair carry the same setup and hold values. They differ in
+the clock-to-output delays, which are the latest and the earliest arrival
+that the block's timer reads at each output. The spread between the two
+is 33 to 80 ps at SS and 17 to 39 ps at FF, so a chip that reads the late
+file alone reads the outputs' hold that much better than the layout.
+
+Every arc already holds the block's derates, 5% on cells and nets and 10%
+on the register files. The macro cell must therefore take no derate of
+its own (``set_timing_derate -early 1.0 -cell_delay`` and ``-late 1.0`` on
+the library cell ``outwash_cpr``), while the chip's derates apply to its
+own drivers and wiring as usual. The checks are single values, so each
+view holds for a range of transitions at its pins, from 0 up to the
+limits in the following table. These are the transitions that the
+constraints' stand-in driver gives at the pins, rounded up. A pin driven
+slower must be timed flat.
+
+======  ===========  =======  ============
+Corner  Data inputs  ``clk``  ``ring_clk``
+======  ===========  =======  ============
+SS      25 ps        60 ps    30 ps
+FF      15 ps        35 ps    15 ps
+======  ===========  =======  ============
+
+The shift views also carry setup and hold arcs from ``scan_en`` and
+``test_mode``, timed with both pins free, so that a chip can time its scan
+enable into the block. The block's own shift SDC holds both at 1, and a
+chip that does the same reads no path from them. The func views hold no
+arc from either pin.
+
+The arcs are written by OpenSTA's ``write_timing_model`` and then moved
+by ``scripts/view_margins.py``, for the following reasons.
+
+- The model drops every derate while it is written (a model written with
+  and without them is the same file). Each setup arc is raised by the
+  share that the late derate adds to the data delay of its worst path and
+  the early derate takes off the capture clock's delay, and each hold arc
+  by the reverse, per arc and corner in the writing session.
+- The model times its pins with ideal edges. It is written twice, once
+  with slow data and a sharp clock, which gives the largest setup values
+  and the earliest clock-to-output, and once with sharp data and a slow
+  clock, which gives the largest hold values and the latest
+  clock-to-output, at the limits of the table above.
+- The model keeps only the late clock-to-output delay. The tables of each
+  file are moved so that at the constraints' 5 fF load they read the
+  derated late or early arrival that the timer gives at that output.
+- A ``set_max_delay -ignore_clock_latency`` bound, which the resets take,
+  counts no clock delay, but the model subtracts the capture clock's
+  delay. Every check arc is raised where needed to the derated check value
+  that the timer reads on its worst path, which for the resets is the
+  whole data delay plus the register's setup.
+
+``make views`` then times every port group through the views, in a top
+whose only cell is the macro, and flat with the view netlist, SPEF and the
+same SDC view. A group must read at most 1 ps better than flat timing and
+at most 30 ps worse. A group may read worse only where a table row of this
+section gives its name as the check prints it (``resets``, for example),
+the check, the mode or ``both``, and the cause. No group needs such a row
+on run full5. A figure on one side only fails, and so does a missing
+figure, except where the SDC leaves the check untimed. The following table gives view minus flat slack in ps
+on the layout of release 1.0 (run full5). A dot marks a check that the
+SDC of that mode does not time.
+
+=================  =====  =======  =======  ========  ========
+Group              Check  func SS  func FF  shift SS  shift FF
+=================  =====  =======  =======  ========  ========
+Equalizer          setup  -15.8    -6.1     -15.8     -6.1
+Equalizer          hold   -5.7     -4.2     -5.7      -4.2
+FEC                setup  -2.1     -2.6     -2.1      -2.6
+FEC                hold   -9.9     -2.8     -9.9      -2.8
+Ring inputs        setup  -8.9     -3.8     -8.9      -3.8
+Ring inputs        hold   -7.2     -2.9     -7.2      -2.9
+``ring_so``        setup  -1.1     -0.3     -1.1      -0.3
+``ring_so``        hold   -6.0     -2.6     -6.0      -2.6
+Scan in 0-15       setup  .        .        -17.0     -6.7
+Scan in 0-15       hold   -6.2     -4.4     -6.2      -4.4
+Scan out 0-15      setup  .        .        -2.6      -2.4
+Scan out 0-15      hold   -10.1    -3.0     -10.1     -3.0
+``scan_in[16]``    setup  -11.6    -5.4     -11.6     -5.4
+``scan_in[16]``    hold   -4.5     -2.4     -4.5      -2.4
+``scan_out[16]``   setup  -1.5     -0.6     -1.5      -0.6
+``scan_out[16]``   hold   -5.8     -2.3     -5.8      -2.3
+Resets             setup  -3.1     -1.6     -4.4      -2.3
+Resets             hold   .        .        .         .
+Scan controls      setup  .        .        -15.5     -6.1
+Scan controls      hold   .        .        -5.7      -4.5
+=================  =====  =======  =======  ========  ========
+
+The views read worse than the layout mainly at the inputs, because their
+setup values are taken with a sharp clock and their hold values with a
+slow one, while flat timing sees the transitions of the stand-in driver
+(about 58 ps at ``clk`` at SS). On ``eq_valid`` at SS, for example, the
+setup value is 86.2 ps in the view and 72.1 ps on the flat path.
 
 2. Equalizer side
 =================

@@ -116,19 +116,24 @@ Open:
 
 `make views` (also run by `make signoff`) writes into `build/views`:
 
-| View                              | File                                          |
-|-----------------------------------|-----------------------------------------------|
-| Layout                            | `outwash_cpr.gds`                             |
-| Abstract, signal pins and M9 supply pins | `outwash_cpr.lef`                      |
-| Timing at SS and FF               | `outwash_cpr_slow.lib`, `outwash_cpr_fast.lib` |
-| Final netlist                     | `outwash_cpr.v`                               |
-| Parasitics at each corner         | `outwash_cpr_slow.spef`, `outwash_cpr_fast.spef` |
-| Constraints of each mode          | `outwash_cpr_func.sdc`, `outwash_cpr_shift.sdc` |
+| View                                               | File                                             |
+|----------------------------------------------------|--------------------------------------------------|
+| Layout                                             | `outwash_cpr.gds`                                |
+| Abstract, signal pins and M9 supply pins           | `outwash_cpr.lef`                                |
+| Timing of each mode at SS and FF, read with `-max` | `outwash_cpr_{func,shift}_{slow,fast}_late.lib`  |
+| Timing of each mode at SS and FF, read with `-min` | `outwash_cpr_{func,shift}_{slow,fast}_early.lib` |
+| Final netlist                                      | `outwash_cpr.v`                                  |
+| Parasitics at each corner                          | `outwash_cpr_slow.spef`, `outwash_cpr_fast.spef` |
+| Constraints of each mode                           | `outwash_cpr_func.sdc`, `outwash_cpr_shift.sdc`  |
 
 Each SDC view is read back alone with the view netlist and must leave no
 endpoint unconstrained (`scripts/check_views.tcl`), and the LEF's pin
 sides, layers and obstructions are held to the floorplan
-(`scripts/lef_summary.py`). `make signoff` from a clean checkout rebuilds
+(`scripts/lef_summary.py`). The Liberty views are written from the SDC
+view of their own mode, and every port group timed through them must
+read no better than flat timing of the same SDC and SPEF, within 1 ps
+(`scripts/compare_views.tcl`). The integration notes (section 1.1) say
+how a chip reads them. `make signoff` from a clean checkout rebuilds
 them with everything else.
 
 ## Release 1.0
