@@ -119,13 +119,14 @@ by ``scripts/view_margins.py``, for the following reasons.
 ``make views`` then times every port group through the views, in a top
 whose only cell is the macro, and flat with the view netlist, SPEF and the
 same SDC view. A group must read at most 1 ps better than flat timing and
-at most 30 ps worse. A group may read worse only where a table row of this
-section gives its name as the check prints it (``resets``, for example),
-the check, the mode or ``both``, and the cause. No group needs such a row
-on run full5. A figure on one side only fails, and so does a missing
-figure, except where the SDC leaves the check untimed. The following table gives view minus flat slack in ps
-on the layout of release 1.0 (run full5). A dot marks a check that the
-SDC of that mode does not time.
+at most 30 ps worse. It may read more than 30 ps worse only where a table
+row of this section gives its name as the check prints it (``resets``, for
+example), the check, the mode or ``both``, and the cause. No group needs
+such a row on run full5. A figure on one side only fails, and so does a
+missing figure, except where the SDC leaves the check untimed. The
+following table gives view minus flat slack in ps on the layout of
+release 1.0 (run full5). A dot marks a check that the SDC of that mode
+does not time.
 
 =================  =====  =======  =======  ========  ========
 Group              Check  func SS  func FF  shift SS  shift FF
