@@ -704,12 +704,12 @@ the M9 straps. The outline is 1.6 times as wide as it is tall, sized at
 ---------------
 
 The grid runs from the rails of the rows on M1 and M2 to straps on M9. The
-following table gives the straps of each layer as they stand in the
-signed-off database of run full4. Every strap of one rail has a strap of
-the other rail beside it, at the gap given. The pitch is that of one rail.
-The offset runs from the core's west edge for vertical straps, and from its
-south edge for horizontal ones, to the centre of the first strap, which is
-VSS on M1 to M7 and VDD on M8 and M9.
+following table gives the straps of each layer as ``flow/scripts/pdn.tcl``
+draws them. Every strap of one rail has a strap of the other rail beside
+it, at the gap given. The pitch is that of one rail. The offset runs from
+the core's west edge for vertical straps, and from its south edge for
+horizontal ones, to the centre of the first strap, which is VSS on M1 to
+M7 and VDD on M8 and M9.
 
 =======  ==========  ========  ========  =======  ========  ==================================
 Layer    Direction   Width     Gap       Pitch    Offset    Use
@@ -718,8 +718,8 @@ M1, M2   horizontal  0.018 um  0.252 um  0.54 um  0 um      Rails along the rows
 M5       vertical    0.12 um   0.072 um  5.4 um   0.3 um    Each rail, signals between
 M6       horizontal  0.288 um  0.096 um  5.4 um   0.513 um  Each rail, signals between
 M7       vertical    0.544 um  0.352 um  10.8 um  2.0 um    Each rail, signals between
-M8       horizontal  2.0 um    0.7 um    5.4 um   6.2 um    Each rail, power only
-M9       vertical    2.0 um    0.7 um    5.4 um   6.2 um    Each rail, power only, supply pins
+M8       horizontal  1.6 um    1.1 um    5.4 um   6.2 um    Each rail, power only
+M9       vertical    1.6 um    1.1 um    5.4 um   6.2 um    Each rail, power only, supply pins
 =======  ==========  ========  ========  =======  ========  ==================================
 
 M3 and M4 carry no straps. The rails reach M5 through stacked vias
@@ -729,24 +729,56 @@ rail has 20 M8 straps and 33 M9 straps, and all 33 M9 straps are the
 block's supply pins. The register files bring their supplies as M4 bars,
 which short M5 straps every 2.16 um join to the M6 straps of the core grid.
 
+The M8 and M9 straps follow from three rules. A strap of 1 um or wider
+needs 1.0 um to the next shape on its layer (M8.S.8 and M9.S.8), no strap
+may be wider than 2.0 um (M8.W.5 and M9.W.5), and each rail keeps a strap
+every 5.4 um, so that a 16 um bump covers three straps of its rail. A
+period of 5.4 um holds two straps and two gaps, so a strap can be at most
+1.7 um wide. The straps are 1.6 um wide, which leaves both gaps at 1.1 um,
+0.1 um over the rule, and every gap meets it by construction. The straps
+keep the centres of release 1.0, whose 2.0 um straps stood 0.7 um apart,
+so the bumps and the IR analysis's feed points did not move.
+
+The chip feeds the block through 16 um flip-chip bumps, eight for each
+rail, on a staggered grid about 50 um apart in four rows 28 um apart. Each
+bump covers three M9 straps of its rail. The following table gives the
+currents and the drop along a strap, taken with the resistance that the
+sign-off IR analysis gives M8 and M9 (0.401 ohm a square) at the supply of
+0.7 V.
+
+==========================================  ==============  ==============
+Figure                                      2.0 um straps   1.6 um straps
+==========================================  ==============  ==============
+Strap resistance                            0.20 ohm/um     0.25 ohm/um
+Block current at 58.4 mW (chip budget)      83 mA           83 mA
+Block current at 95.0 mW (sign-off power)   136 mA          136 mA
+Current of one bump at 136 mA               17 mA           17 mA
+Current of one fed strap at 136 mA          5.7 mA          5.7 mA
+Current drawn along one strap               35 uA/um        35 uA/um
+Drop along a strap fed 56 um apart          2.8 mV (0.40%)  3.5 mV (0.50%)
+==========================================  ==============  ==============
+
+The current drawn along a strap is the block's current density (136 mA
+over 20,772 um2 of core) over the 5.4 um band that each strap of a rail
+serves. A strap under two bumps of one column, 56 um apart, carries that
+current from each bump to the middle, 28 um away, so the drop along it is
+i r L^2 / 2 with L = 28 um. The M8 straps also carry current between the
+columns, so the figure bounds the drop in M9 alone. The narrower straps
+add about 0.1% of the supply. The worst drop stays at the sum RAM, where
+the register file's M4 bars and the short M5 straps carry its current.
+The IR script of run full5's sign-off, run again on that layout with its
+M8 and M9 straps and pins narrowed to 1.6 um about their centres, read
+2.28% on VDD and 2.51% on VSS, where it had read 2.15% and 2.38%. The
+integration notes give the drop at each bump (section 8).
+
 No metal layer is left for chip signals over the block. M1 to M7 hold its
 cells' pins, its signals and the grid, and its abstract view obstructs M1
 to M9 across the whole width of the die, from 1.687 um above its south edge
 to its north edge. On M8 and M9 the two straps of each 5.4 um period cover
-74% of it, which over the core comes to 69% of M8 and 72% of M9 (run
-full4). The 0.7 um gap between a VDD and a VSS strap is narrower than the
-1.0 um that the kit's rules ask beside an edge of 1 um or longer (M8.S.8
-and M9.S.8), so no chip wire fits in it. Sign-off counts these gaps among
-the rule classes that stock blocks also break, and does not judge them
-(39 M8.S.8 and 62 M9.S.8 markers in the 46 of 228 windows checked, run
-full4). Chip nets therefore pass around the block, and above it the chip
-has only its bumps.
-
-The chip feeds the block through 16 um flip-chip bumps, eight for each
-rail, on a staggered grid about 50 um apart. Each bump covers three M9
-straps of its rail. At the block's power density of about 4.6 W/mm2 the
-upper straps carry most of the drop, which is why M8 and M9 are as wide as
-the kit allows.
+59% of it, which over the core comes to 55% of M8 and 58% of M9. The 1.1 um
+gaps meet the rule, but a chip wire beside a wide strap needs 1.0 um on
+each side, so none fits in a gap. Chip nets therefore pass around the
+block, and above it the chip has only its bumps.
 
 12. Size
 ========
