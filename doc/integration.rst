@@ -438,25 +438,31 @@ Bits                Edge   First (um)  Last (um)  Pitch (um)        Layer
 7. Power
 ========
 
-The following table gives the power of one instance at TT, from gate-level
-runs of the bench on the final netlist with its SPEF at the 889 ps period
-(``make power-ratios``, run full5). Full load is the ``workload`` run, half
-load ``half_first`` (a word in the first cycle of each block) and idle the
-``idle`` run with the loop held. Each figure is the mean over a window of
-steady operation that leaves out reset and pipeline fill (verification
-plan, section 7.4). The register files are an estimate from the planning
+The following table gives the power of one instance at TT and at FF, from
+gate-level runs of the bench on the final netlist with its SPEF at the
+889 ps period (``make power-ratios``, run full5). Full load is the
+``workload`` run, half load ``half_first`` (a word in the first cycle of
+each block) and idle the ``idle`` run with the loop held. Each figure is
+the mean over a window of steady operation that leaves out reset and
+pipeline fill (verification plan, section 7.4), and both corners read the
+same windows. The register files are an estimate from the planning
 figures of 2.0 mW for each 64x64 and 1.0 mW for each 32x46 macro, since
-their only Liberty view is typical and not characterised. Their clocks are
-never gated, so the estimate is taken at every load.
+their only Liberty view is typical and not characterised. The estimate is
+10.0 mW at TT and, scaled with the square of the supply (0.77 V against
+0.7 V), 12.1 mW at FF. Their clocks are never gated, so the estimate is
+taken at every load.
 
-=========  ================================  ==========  ==========  ==============  ==============  ==========
-Load       Run and window                    Dynamic     Leakage     Standard cells  Register files  Total
-                                                                                     (estimate)
-=========  ================================  ==========  ==========  ==============  ==============  ==========
-Full       ``workload``, 180 to 2,660 ns     48.21 mW    0.15 mW     48.36 mW        10.0 mW         58.4 mW
-Half       ``half_first``, 180 to 2,300 ns   27.65 mW    0.15 mW     27.80 mW        10.0 mW         37.8 mW
-Idle       ``idle``, 800 to 1,900 ns         3.19 mW     0.24 mW     3.42 mW         10.0 mW         13.4 mW
-=========  ================================  ==========  ==========  ==============  ==============  ==========
+=========  ================================  ==========  ==========  ==========  ==========
+Load       Run and window                    Cells, TT   Total, TT   Cells, FF   Total, FF
+=========  ================================  ==========  ==========  ==========  ==========
+Full       ``workload``, 180 to 2,660 ns     48.36 mW    58.4 mW     64.10 mW    76.2 mW
+Half       ``half_first``, 180 to 2,300 ns   27.80 mW    37.8 mW     36.77 mW    48.9 mW
+Idle       ``idle``, 800 to 1,900 ns         3.42 mW     13.4 mW     4.34 mW     16.4 mW
+=========  ================================  ==========  ==========  ==========  ==========
+
+The standard cells' leakage at full load is 0.15 mW at TT and 0.09 mW at
+FF, whose libraries are characterised at 0 C. Their dynamic power is 33%
+higher at FF than at TT, where the square of the supply alone gives 21%.
 
 The sign-off power check of run full5 reads 95.0 mW. The following table
 compares it group by group with the project's figure. The middle column is
@@ -496,12 +502,12 @@ macros' read-data nets. The sign-off check counts it because it reads the
 macros' clocked arcs as combinational, and the project's figure leaves it
 out, so it belongs to the register files' estimate.
 
-The chip's power budget should take 58.4 mW an instance at full load, the
-standard cells over steady traffic and the register files at their
-planning figures, 467 mW for eight instances. The register files' part is
-an estimate until the chip has characterised views of them. Power was
-read at TT only, and leakage, 0.15 mW at TT, rises at a hot fast corner
-that was not run.
+The chip's supply and thermal budget should take 76.2 mW an instance at
+full load at FF, the standard cells over steady traffic and the register
+files at their scaled planning figures, 610 mW for eight instances
+(58.4 mW and 467 mW at TT). The register files' part is an estimate until
+the chip has characterised views of them. The kit has no hot fast corner,
+where leakage would be highest, so none was run.
 
 8. Supply
 =========
