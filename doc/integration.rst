@@ -10,8 +10,13 @@ and 118.26 um tall. The chip carries eight instances, one per polarization
 tributary, each between an equalizer output on its west edge and an FEC
 input on its east edge. The hand-off views are built by ``make views`` into
 ``build/views``: GDS, LEF, Liberty, the final netlist, SPEF and the SDC of
-each mode. Every figure below is from run full5, rebuilt from a clean
-checkout by ``make signoff`` with one ECO round, which gave SIGNOFF PASS.
+each mode. The views of release 1.0.1 come from run full6, rebuilt from a
+clean checkout by ``make signoff``, which gave SIGNOFF PASS. Sections 1.1,
+7 and 8 give run full6's figures. The other sections give those of run
+full5, the layout of release 1.0, which differs from run full6 only in its
+M8 and M9 straps and in the small changes to the route that follow from
+them (``runs/runs.rst``, section 2.26); they were not read again on run
+full6.
 
 The final layout is drawn by unit in ``runs/outwash_cpr_units.png``
 (``make units-picture``). The west band holds the input flops, sector
@@ -122,42 +127,42 @@ same SDC view. A group must read at most 1 ps better than flat timing and
 at most 30 ps worse. It may read more than 30 ps worse only where a table
 row of this section gives its name as the check prints it (``resets``, for
 example), the check, the mode or ``both``, and the cause. No group needs
-such a row on run full5. A figure on one side only fails, and so does a
+such a row on run full6. A figure on one side only fails, and so does a
 missing figure, except where the SDC leaves the check untimed. The
-following table gives view minus flat slack in ps on the layout of
-release 1.0 (run full5). A dot marks a check that the SDC of that mode
-does not time.
+following table gives view minus flat slack in ps on run full6. A dot
+marks a check that the SDC of that mode does not time.
 
 =================  =====  =======  =======  ========  ========
 Group              Check  func SS  func FF  shift SS  shift FF
 =================  =====  =======  =======  ========  ========
-Equalizer          setup  -15.8    -6.1     -15.8     -6.1
-Equalizer          hold   -5.7     -4.2     -5.7      -4.2
-FEC                setup  -2.1     -2.6     -2.1      -2.6
-FEC                hold   -9.9     -2.8     -9.9      -2.8
+Equalizer          setup  -15.8    -6.0     -15.8     -6.0
+Equalizer          hold   -5.8     -4.2     -5.8      -4.2
+FEC                setup  -2.2     -2.6     -2.2      -2.6
+FEC                hold   -9.8     -2.8     -9.8      -2.8
 Ring inputs        setup  -8.9     -3.8     -8.9      -3.8
 Ring inputs        hold   -7.2     -2.9     -7.2      -2.9
 ``ring_so``        setup  -1.1     -0.3     -1.1      -0.3
 ``ring_so``        hold   -6.0     -2.6     -6.0      -2.6
-Scan in 0-15       setup  .        .        -17.0     -6.7
-Scan in 0-15       hold   -6.2     -4.4     -6.2      -4.4
-Scan out 0-15      setup  .        .        -2.6      -2.4
-Scan out 0-15      hold   -10.1    -3.0     -10.1     -3.0
-``scan_in[16]``    setup  -11.6    -5.4     -11.6     -5.4
-``scan_in[16]``    hold   -4.5     -2.4     -4.5      -2.4
-``scan_out[16]``   setup  -1.5     -0.6     -1.5      -0.6
-``scan_out[16]``   hold   -5.8     -2.3     -5.8      -2.3
+Scan in 0-15       setup  .        .        -16.9     -6.7
+Scan in 0-15       hold   -6.3     -4.2     -6.3      -4.2
+Scan out 0-15      setup  .        .        -2.7      -2.4
+Scan out 0-15      hold   -10.0    -2.9     -10.0     -2.9
+``scan_in[16]``    setup  -11.5    -5.4     -11.5     -5.4
+``scan_in[16]``    hold   -4.6     -2.4     -4.6      -2.4
+``scan_out[16]``   setup  -1.6     -0.6     -1.6      -0.6
+``scan_out[16]``   hold   -5.7     -2.3     -5.7      -2.3
 Resets             setup  -3.1     -1.6     -4.4      -2.3
 Resets             hold   .        .        .         .
 Scan controls      setup  .        .        -15.5     -6.1
-Scan controls      hold   .        .        -5.7      -4.5
+Scan controls      hold   .        .        -5.7      -4.6
 =================  =====  =======  =======  ========  ========
 
 The views read worse than the layout mainly at the inputs, because their
 setup values are taken with a sharp clock and their hold values with a
 slow one, while flat timing sees the transitions of the stand-in driver
-(about 58 ps at ``clk`` at SS). On ``eq_valid`` at SS, for example, the
-setup value is 86.2 ps in the view and 72.1 ps on the flat path.
+(about 58 ps at ``clk`` at SS). On ``eq_valid`` at SS in run full5, for
+example, the setup value is 86.2 ps in the view and 72.1 ps on the flat
+path.
 
 2. Equalizer side
 =================
@@ -440,7 +445,7 @@ Bits                Edge   First (um)  Last (um)  Pitch (um)        Layer
 
 The following table gives the power of one instance at TT and at FF, from
 gate-level runs of the bench on the final netlist with its SPEF at the
-889 ps period (``make power-ratios``, run full5). Full load is the
+889 ps period (``make power-ratios``, run full6). Full load is the
 ``workload`` run, half load ``half_first`` (a word in the first cycle of
 each block) and idle the ``idle`` run with the loop held. Each figure is
 the mean over a window of steady operation that leaves out reset and
@@ -455,9 +460,9 @@ taken at every load.
 =========  ================================  ==========  ==========  ==========  ==========
 Load       Run and window                    Cells, TT   Total, TT   Cells, FF   Total, FF
 =========  ================================  ==========  ==========  ==========  ==========
-Full       ``workload``, 180 to 2,660 ns     48.36 mW    58.4 mW     64.10 mW    76.2 mW
-Half       ``half_first``, 180 to 2,300 ns   27.80 mW    37.8 mW     36.77 mW    48.9 mW
-Idle       ``idle``, 800 to 1,900 ns         3.42 mW     13.4 mW     4.34 mW     16.4 mW
+Full       ``workload``, 180 to 2,660 ns     48.36 mW    58.4 mW     64.09 mW    76.2 mW
+Half       ``half_first``, 180 to 2,300 ns   27.79 mW    37.8 mW     36.77 mW    48.9 mW
+Idle       ``idle``, 800 to 1,900 ns         3.42 mW     13.4 mW     4.33 mW     16.4 mW
 =========  ================================  ==========  ==========  ==========  ==========
 
 The standard cells' leakage at full load is 0.15 mW at TT and 0.09 mW at
@@ -513,9 +518,11 @@ where leakage would be highest, so none was run.
 =========
 
 The supply pins are the M9 straps of each rail, which run north to south
-over the core. The following table gives them from the LEF of the final
-layout (``scripts/pin_table.py``), with x measured from the west edge to
-the strap centre.
+over the core. Each is 1.6 um wide with 1.1 um to the straps beside it,
+which meets the kit's 1.0 um beside a wide strap (specification, section
+11.1). The following table gives them from the LEF of run full6
+(``scripts/pin_table.py``), with x measured from the west edge to the
+strap centre.
 
 .. begin strap table
 
@@ -524,20 +531,21 @@ the strap centre.
 ====  ======  ============  ===========  ==========  ==========  ================  =====
 Rail  Straps  First x (um)  Last x (um)  Pitch (um)  Width (um)  Extent in y (um)  Layer
 ====  ======  ============  ===========  ==========  ==========  ================  =====
-VDD   33      8.360         181.160      5.400       2.000       2.151 to 116.109  M9
-VSS   33      11.060        183.860      5.400       2.000       2.151 to 116.109  M9
+VDD   33      8.360         181.160      5.400       1.600       2.151 to 116.109  M9
+VSS   33      11.060        183.860      5.400       1.600       2.151 to 116.109  M9
 ====  ======  ============  ===========  ==========  ==========  ================  =====
 
 .. end strap table
 
 The sign-off IR analysis feeds each rail at 96 points of its M9 straps
-(sign-off configuration, ``power.sources``). They stand for 16 um
-flip-chip bumps on a staggered grid in four rows 28 um apart, eight a rail
-and each rail's bumps about 50 um apart, every bump feeding three straps
-of its rail at four points 4 um apart. The bumps are ideal sources in the
+(sign-off configuration, ``power.sources``, written from the layout's M9
+pins by ``make ir-sources``). They stand for 16 um flip-chip bumps on a
+staggered grid in four rows 28 um apart, eight a rail and each rail's
+bumps about 50 um apart, every bump feeding three straps of its rail at
+four points 4 um apart. The bumps are ideal sources in the
 analysis, so the drop is read at the cells. The following table gives each
 bump's centre and the worst static drop among the cells nearest to it,
-fill cells included, from the sign-off IR report of run full5
+fill cells included, from the sign-off IR report of run full6
 (``scripts/ir_bumps.py``).
 
 .. begin bump table
@@ -548,29 +556,30 @@ fill cells included, from the sign-off IR report of run full5
 ====  ===========  ===========  =====  =====  ==========  =========  ============
 Rail  Bump x (um)  Bump y (um)  Feeds  Cells  Worst (mV)  Worst (%)  At (um)
 ====  ===========  ===========  =====  =====  ==========  =========  ============
-VDD   29.96        18.00        12     18706  11.2        1.60       42.8, 16.4
-VDD   116.36       18.00        12     23300  4.9         0.70       82.2, 5.1
-VDD   73.16        46.00        12     20086  15.0        2.15       60.9, 59.3
-VDD   159.56       46.00        12     30557  4.9         0.71       184.2, 17.0
-VDD   29.96        74.00        12     28443  11.9        1.70       42.8, 73.3
-VDD   116.36       74.00        12     26463  4.7         0.68       114.3, 102.3
-VDD   73.16        102.00       12     18064  10.5        1.50       89.1, 101.8
-VDD   159.56       102.00       12     20380  4.4         0.62       184.2, 81.8
-VSS   70.46        18.00        12     19401  13.7        1.96       42.8, 16.4
-VSS   156.86       18.00        12     23090  5.1         0.73       184.3, 36.2
-VSS   27.26        46.00        12     28538  6.1         0.86       48.2, 61.0
-VSS   113.66       46.00        12     24648  11.7        1.67       89.1, 44.8
-VSS   70.46        74.00        12     21026  16.6        2.38       60.9, 58.5
-VSS   156.86       74.00        12     31689  5.9         0.84       183.8, 64.8
-VSS   27.26        102.00       12     18618  5.0         0.71       37.1, 74.5
-VSS   113.66       102.00       12     18989  11.1        1.59       89.1, 101.8
+VDD   29.96        18.00        12     18706  12.2        1.75       42.8, 16.4
+VDD   116.36       18.00        12     23300  5.8         0.84       82.2, 5.1
+VDD   73.16        46.00        12     20086  16.2        2.32       60.9, 59.3
+VDD   159.56       46.00        12     30557  5.7         0.82       184.2, 17.0
+VDD   29.96        74.00        12     28444  12.6        1.80       42.8, 73.3
+VDD   116.36       74.00        12     26463  5.2         0.75       114.3, 102.3
+VDD   73.16        102.00       12     18064  11.3        1.61       89.1, 101.8
+VDD   159.56       102.00       12     20377  4.8         0.69       184.2, 81.8
+VSS   70.46        18.00        12     19401  15.9        2.27       42.8, 16.4
+VSS   156.86       18.00        12     23090  5.9         0.84       184.3, 36.2
+VSS   27.26        46.00        12     28539  8.3         1.19       32.2, 20.0
+VSS   113.66       46.00        12     24648  13.5        1.93       89.1, 44.8
+VSS   70.46        74.00        12     21026  18.3        2.61       60.9, 58.5
+VSS   156.86       74.00        12     31689  6.5         0.93       183.8, 64.8
+VSS   27.26        102.00       12     18618  6.8         0.97       37.1, 74.5
+VSS   113.66       102.00       12     18986  12.7        1.81       89.1, 101.8
 ====  ===========  ===========  =====  =====  ==========  =========  ============
 
 .. end bump table
 
-The worst drop is 15.0 mV (2.15%) on VDD and 16.6 mV (2.38%) on VSS, both
+The worst drop is 16.2 mV (2.32%) on VDD and 18.3 mV (2.61%) on VSS, both
 at the sum RAM ``u_window.u_sum_ram`` in the centre band, against a limit
-of 3% a rail. The analysis ran at the sign-off power of 95.0 mW, which
+of 3% a rail. Release 1.0's 2.0 um straps dropped 15.0 mV (2.15%) and
+16.6 mV (2.38%) there (run full5). The analysis ran at the sign-off power of 95.0 mW, which
 counts the register files twice (section 7), so the drop at the budget
 figure is lower. Bumps placed elsewhere need the analysis run again, and
 the chip's own drop up to the bumps adds to these figures.

@@ -81,31 +81,47 @@ should use 58.4 mW an instance (integration notes, section 7).
 
 ## Closed and open
 
-Closed on run `full5`: sign-off from a clean checkout by one target, the
-reset fault of the crossings with its directed cases and the reset sweep,
-the negative rail of the frequency word, the corrected planned size, the
-cause of the ECO's DRT-1231 stops, the power grid table, stand-alone SDC
-views, and the integration notes (pin order, latency, clocking, power at
-three loads, supply).
+Closed for release 1.0.1 on run `full6`:
+
+- The Liberty views are written for each mode and corner, func and shift
+  at SS and FF, each as a late and an early file from the mode's own SDC
+  view, with scripted margins for the block's derates, the transitions at
+  its pins and the reset bounds. `make views` fails when any port group,
+  check, corner or mode reads more than 1 ps better than flat timing or,
+  without a cause in the integration notes, more than 30 ps worse. Run
+  `full6` gives 0 misses over 80 rows (worst 16.9 ps pessimistic), and the
+  same check gives 68 misses on release 1.0's views (record 2.21).
+- The M8 and M9 straps are 1.6 um wide with 1.1 um gaps, so every gap
+  meets the kit's 1.0 um beside a wide strap (specification, section
+  11.1). Sign-off's DRC lists no M8.S.8 or M9.S.8 marker, and neither did
+  two further draws of 46 windows each. The IR run's feed points are
+  written from the layout and held to it by a project check.
+- The ECO runs `repair_design` on every round, on placement estimates,
+  where release 1.0 skipped it after RSZ-0074 (record 2.23).
+- Power at FF is given beside TT at full, half and idle load (integration
+  notes, section 7).
 
 Open:
 
-- The Liberty views read the hold of the equalizer inputs about 30 ps
-  better at SS (14 ps at FF) than flat timing, and hold no setup arc on
-  `scan_in[15:0]`, `scan_en` or `test_mode` (integration notes, section
-  1.1). The chip must time those ports flat or with margin.
+- The Liberty views hold for transitions at the pins up to fixed limits
+  (25 ps on data and 60 ps on `clk` at SS), their early clock-to-output
+  tables are exact only at the constraints' 5 fF load, and the shift
+  views time `scan_en` and `test_mode` with both pins free. Only OpenSTA
+  read the views.
+- The kit's via width rules V2.M3.AUX.2 to V7.M8.AUX.2 give about 36,000
+  markers in the 46 windows of run `full6`'s sign-off (21,806 of them
+  V7.M8.AUX.2, down from 26,908 with the 2.0 um straps). Sign-off does not
+  judge these classes, since stock blocks break them too, and how many
+  come from the grid's via arrays and how many from signal vias was not
+  traced. The chip's deck run over the macro would raise them.
 - The ECO leaves the four `g_valid[*].valid_0` registers 25 to 33 ps late,
   which sets the port skew at 32.7 ps against 44.45 ps.
-- The ECO's `repair_design` stops with RSZ-0074 on a net that its hold
-  repair split, and is skipped with its violators reported (none on run
-  `full5`); sign-off's electrical check judges slew, load and fanout.
 - The margin is held by a wall of paths: 43 endpoints under 25 ps and 394
-  under 50 ps at SS, in the CORDIC stages and the derotator products
-  (record 2.20). Placement varies from run to run: the same flow placed
-  run `full4` at +8.7 ps and run `full5` at -39.5 ps.
-- The M8 and M9 straps stand 0.7 um apart, under the kit's 1.0 um rule
-  beside a wide strap, which sign-off does not judge (specification,
-  section 11.1).
+  under 50 ps at SS in run `full5`, in the CORDIC stages and the
+  derotator products (record 2.20). Placement varies from run to run:
+  the same flow placed run `full4` at +8.7 ps and run `full5` at -39.5 ps.
+- Power was read at TT and FF. The kit has no hot fast corner, where
+  leakage is highest.
 - Known weaknesses of the verification plan (section 8): the bench has no
   delays, a ring reset alone is swept at four `clk` phases, releases are
   not swept, one control mutant survives as equivalent, the NCO copies do
