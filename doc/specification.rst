@@ -768,8 +768,11 @@ add about 0.1% of the supply. The worst drop stays at the sum RAM, where
 the register file's M4 bars and the short M5 straps carry its current.
 The IR script of run full5's sign-off, run again on that layout with its
 M8 and M9 straps and pins narrowed to 1.6 um about their centres, read
-2.28% on VDD and 2.51% on VSS, where it had read 2.15% and 2.38%. The
-integration notes give the drop at each bump (section 8).
+2.28% on VDD and 2.51% on VSS, where it had read 2.15% and 2.38%. Run
+full6, the first layout drawn with these straps, dropped 2.32% on VDD and
+2.61% on VSS at sign-off, both at the sum RAM, against the limit of 3%.
+Its sign-off DRC listed no M8.S.8 or M9.S.8 marker. The integration notes
+give the drop at each bump (section 8).
 
 No metal layer is left for chip signals over the block. M1 to M7 hold its
 cells' pins, its signals and the grid, and its abstract view obstructs M1

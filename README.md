@@ -25,59 +25,59 @@ edge (specification, section 11).
 
 ## Status
 
-Run `full5` is the design on main, built from a fresh clone with an empty
-build folder by `make signoff` (`runs/runs.rst`, section 2.20). Its
-sign-off run ended in **SIGNOFF PASS** (28 checks passed; not applicable:
-lock, since the clone has no shared lock beside it, frozen, antenna,
-rebuilt, levels, and record, since the run wrote `runs/signoff.csv`), and
-every check of the project passed after it. It replaces run `full4`
-(sections 2.15 to 2.17).
+Run `full6` is the design on main and the layout of release 1.0.1. It was
+built once, uninterrupted, from a fresh clone with an empty build folder by
+`make signoff RECORD=1` (`runs/runs.rst`, section 2.26). Its sign-off run
+ended in **SIGNOFF PASS** (29 checks passed, lock among them; not
+applicable: frozen, antenna, rebuilt, levels, and record, since the run
+wrote `runs/signoff.csv`), and every check of the project passed after it.
 
-Run `full5` carries one RTL change after the freeze. A reset at its
-minimum length could change the status register or the send register of
-the clock crossings while the other domain was still loading it, so
-neither has a reset now (specification, sections 9 and 13; record 2.19).
-The bench now sweeps a reset of minimum length over every edge of both
-transfers (188 points) and steps the frequency word across zero to its
-negative limit. The ECO finds the pins whose route the router cut on a
-gcell line, which stopped earlier ECO rounds with DRT-1231, and routes
-them again (record 2.18).
+Run `full6` changes three things against release 1.0 (run `full5`). The M8
+and M9 straps are 1.6 um wide with 1.1 um gaps, so that every gap meets
+the kit's spacing beside a wide strap (specification, section 11.1;
+record 2.25). The ECO runs `repair_design` on placement estimates on every
+round (record 2.23). The Liberty views are written for each mode and
+corner as a late and an early file, and `make views` fails when one reads
+better than flat timing (integration notes, section 1.1; record 2.21).
+Power is also given at FF (integration notes, section 7; record 2.24).
+The RTL is release 1.0's.
 
 ## Targets and results
 
 The following table compares each target of the specification with the
 measured figure and the run that gave it. Sign-off figures are from the
-run of `make signoff RECORD=1` on run `full5` at commit 1f7e42d.
+run of `make signoff RECORD=1` on run `full6` at commit 5aef97c.
 
 | Target                                   | Limit                    | Measured                                   | Run                               |
 |------------------------------------------|--------------------------|--------------------------------------------|-----------------------------------|
 | Throughput                               | 32 symbols a cycle       | 32                                         | signoff bench, `workload`         |
 | Input-to-output latency                  | at most 44, same in every run | 44 in all twelve runs, RTL and both netlists | signoff bench, gatesim and goals |
-| Frequency loop latency                   | at most 24 cycles        | 21 (22 in the budget table's count)                                   | `make check-loop-latency`, `full5` |
-| Bench lines, branches                    | 90%, 90%                 | 100%, 99.6% (226 of 227)                   | signoff coverage, `full5`         |
-| Mutants caught                           | 85% of 30, 70% of 20     | 28 of 30, 19 of 20                         | signoff mutants, `full5`          |
-| Main clock setup at SS, OCV 5%           | 889 ps, slack >= 0       | +21.1 ps, extracted                        | signoff, `full5`                  |
-| Placed timing before repair              | WNS no worse than -44 ps | -39.5 ps, TNS -0.67 ns                     | `full5`, `3_place.odb`            |
-| Hold at SS, TT and FF                    | slack >= 0               | +9.8 ps (at FF)                            | signoff, `full5`                  |
-| Port register skew                       | 5% of the period         | 32.7 ps (limit 44.45)                      | signoff, `full5`                  |
-| Clock-pin slew at TT                     | at most 60 ps            | 43.2 ps                                    | signoff, `full5`                  |
-| Static IR drop                           | 3% a rail                | 2.38% at the worse rail                    | signoff, `full5`                  |
-| DRC, LVS                                 | clean                    | pass, pass                                 | signoff, `full5`                  |
-| Die area (frozen outline)                | at most 22,070.2 um2     | 22,070.2 um2 (186.624 x 118.260 um)         | signoff goals, `full5`            |
-| Standard cells                           | about 50,000 planned; corrected to about 86,000 (specification, section 12.3) | **85,566** after routing and ECO | signoff placement, `full5` |
-| Utilization of the frozen core           | 53% at the start         | Sized at 52.9% at the freeze (run `full2`); run `full5` fills 57.1% of the core of 182.304 x 113.940 um, register files included | signoff placement, `full5` |
-| Clock-gated flops                        | at least 90%             | 95.6%                                  | `make check-netlist`, `full5`     |
-| SLVT share                               | at most 32%              | 13.0% of standard cells                                   | `make check-netlist`, `full5`     |
-| Idle standard-cell power                 | at most 15% of full load | 7.1% (3.42 of 48.36 mW, TT)                | `make power-ratios`, `full5`      |
-| Half-load standard-cell power            | at most 65% of full load | 57.5% (27.80 mW)                           | `make power-ratios`, `full5`      |
-| Scan chains                              | 17, synchronisers out    | 17 chains of 98 to 332 flops, flush and pattern pass                                   | `make scan-sim`, `full5`          |
-| Control outputs after reset              | known                    | known in 450 + 562 + 562 samples, 3 release orders                                  | `make reset-sim`, `full5`         |
+| Frequency loop latency                   | at most 24 cycles        | 21 (22 in the budget table's count)        | `make check-loop-latency`, `full6` |
+| Bench lines, branches                    | 90%, 90%                 | 100%, 99.6% (226 of 227)                   | signoff coverage, `full6`         |
+| Mutants caught                           | 85% of 30, 70% of 20     | 28 of 30, 19 of 20                         | signoff mutants, `full6`          |
+| Main clock setup at SS, OCV 5%           | 889 ps, slack >= 0       | +21.2 ps, extracted                        | signoff, `full6`                  |
+| Placed timing before repair              | WNS no worse than -44 ps | -39.5 ps, TNS -0.67 ns                     | `full6`, `3_place.odb`            |
+| Hold at SS, TT and FF                    | slack >= 0               | +9.7 ps (at FF)                            | signoff, `full6`                  |
+| Port register skew                       | 5% of the period         | 32.8 ps (limit 44.45)                      | signoff, `full6`                  |
+| Clock-pin slew at TT                     | at most 60 ps            | 43.2 ps                                    | signoff, `full6`                  |
+| Static IR drop                           | 3% a rail                | 2.32% on VDD, 2.61% on VSS                 | signoff, `full6`                  |
+| DRC, LVS                                 | clean                    | pass, pass; no M8.S.8 or M9.S.8 marker     | signoff, `full6`                  |
+| Die area (frozen outline)                | at most 22,070.2 um2     | 22,070.2 um2 (186.624 x 118.260 um)        | signoff goals, `full6`            |
+| Standard cells                           | about 50,000 planned; corrected to about 86,000 (specification, section 12.3) | **85,564** after routing and ECO | signoff placement, `full6` |
+| Utilization of the frozen core           | 53% at the start         | Sized at 52.9% at the freeze (run `full2`); run `full6` fills 57.1% of the core of 182.304 x 113.940 um, register files included | signoff placement, `full6` |
+| Clock-gated flops                        | at least 90%             | 95.6%                                      | `make check-netlist`, `full6`     |
+| SLVT share                               | at most 32%              | 13.0% of standard cells                    | `make check-netlist`, `full6`     |
+| Idle standard-cell power                 | at most 15% of full load | 7.1% (3.42 of 48.36 mW, TT)                | `make power-ratios`, `full6`      |
+| Half-load standard-cell power            | at most 65% of full load | 57.5% (27.79 mW, TT)                       | `make power-ratios`, `full6`      |
+| Scan chains                              | 17, synchronisers out    | 17 chains of 5,404 flops, flush and pattern pass | `make scan-sim`, `full6`    |
+| Control outputs after reset              | known                    | known in 450 + 562 + 562 samples, 3 release orders | `make reset-sim`, `full6`  |
 
 Register file power and the IR drop rest on the register files' planning
 figures (2.0 and 1.0 mW a macro) and typical-only view, so they are
 estimates. Sign-off's power figure (95.0 mW) counts the register files'
-placeholder Liberty as well as the planning figures; the chip's budget
-should use 58.4 mW an instance (integration notes, section 7).
+placeholder Liberty as well as the planning figures. The chip's budget
+should use 76.2 mW an instance at FF, or 58.4 mW at TT (integration notes,
+section 7).
 
 ## Closed and open
 
@@ -183,7 +183,8 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make stage-NAME`    | One stage alone, unconditionally, from the saved database of the one before |
 | `make eco`           | Adds the port-skew, setup and hold ECO on the routed database (`flow/scripts/eco.tcl`), its extraction and timing, then the finish and GDS steps |
 | `make check-netlist`, `check-layout`, `check-loop-latency` | The project's target checks on the final database and the RTL |
-| `make scan-sim`, `reset-sim`, `power-ratios` | The project's gate-level checks on the final database (scan shift, outputs after reset, idle and half-load power) |
+| `make scan-sim`, `reset-sim`, `power-ratios` | The project's gate-level checks on the final database (scan shift, outputs after reset, idle and half-load power at TT, and the same figures at FF) |
+| `make ir-sources`, `check-ir-sources` | Writes the IR run's bump feed points into the sign-off configuration from the final database's M9 pins, or fails when the committed table differs from them |
 | `make views`         | Adds GDS, LEF, Liberty, netlist, SPEF and SDC into `build/views`       |
 | `make unit-sizes`, `port-clocks`, `integration-tables`, `units-picture` | Standard cells by unit, clock arrival at the port registers, the generated tables of the integration notes, and the layout by unit, from the final database |
 | `make signoff`       | The release target: every stage that changed up to the views, then the `signoff` command with every check in both modes at every corner, then every check of the project; any miss fails it. `RECORD=1` writes `runs/signoff.csv` from the run, and `RELEASE=1` applies the release bars |
@@ -194,7 +195,8 @@ rebuild repeats a run exactly.
 The `signoff` command is the project's sign-off, and only its `SIGNOFF PASS`
 signs the design off. The project's own scripts measure only what it does
 not: scan shift, outputs after reset, idle and half-load power, Vt mix,
-gated flops, the loop latency and the floorplan targets. The block is one
+gated flops, the loop latency, the floorplan targets, the IR feed table
+and the Liberty views against flat timing. The block is one
 flat level, so the command's own flat timing is the whole-block timing.
 
 `build/` holds every result and is not committed.
