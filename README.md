@@ -12,7 +12,7 @@ instances.
 
 ![Final layout by unit](runs/outwash_cpr_units.png)
 
-The picture is the final layout of run `full5`, drawn by
+The picture is the final layout of run `full6`, drawn by
 `scripts/layout_units.py` (`make units-picture`) with the supply straps
 left out, the six register files outlined and the standard cells coloured
 by unit. The west band holds the input flops, sector decoders, vectors and
