@@ -202,7 +202,7 @@ Latency                    Exactly 44 ``clk`` edges from the input flop to the o
                            every mode and instance
 Valid                      ``fec_valid`` marks each word; ``fec_data`` holds while it is low
 Budget                     Output delay at most 355 ps of the cycle
-Scale                      One LSB is 255/256 of half a level unit (specification, section 8.3)
+Scale                      As given in the specification, section 8.3
 =========================  ======================================================================
 
 Because the latency is fixed, the FEC can align the eight tributaries on
@@ -247,8 +247,13 @@ words after a main reset settles as the window fills.
 The ring enters at ``ring_si`` and leaves at ``ring_so`` on the north
 edge, 40 bits an instance, so the chain of eight instances is 320 bits
 long. The register map, the protocol and the reset rules are in the
-interface document (sections 4 and 5). Each reset must be held low for at
-least 30 ns with both clocks running.
+interface document (sections 4 and 5). ``ring_rst_n`` must be held low for
+at least 30 ns. ``rst_n`` must be held low for at least 30 ns alone, and
+for at least 40 ns whenever both resets are asserted, rising at least
+35 ns after ``ring_rst_n`` falls (interface, section 5.2). A power-up from
+an unknown state is a case of both resets. Both clocks must run while
+either reset is low, and after a scan test both resets must be applied
+at these lengths before traffic resumes or the ring is used.
 
 5. Clocks
 =========
@@ -287,7 +292,10 @@ pin. Every port register lies within 32.7 ps of the reference at SS, the
 sign-off port skew against a limit of 44.45 ps.
 
 Setup inside the macro has 21.1 ps to spare at SS and hold 9.8 ps at FF,
-both read by the sign-off command on the extracted layout of run full5. The constraints
+both read by the sign-off command on the extracted layout of run full5.
+The register files have only a typical view (0.7 V, 25 C), which the
+constraints derate by 1.10 late and 0.90 early at SS and FF, so the
+timing of paths into and out of the register files is an estimate. The constraints
 set 27 ps of setup and 8 ps of hold uncertainty on ``clk`` (300 ps and
 8 ps on ``ring_clk``), as the locked sign-off limits require. Neither the
 constraints nor the specification divide them further. The tree inside

@@ -34,9 +34,8 @@ Port                Dir    Width  Clock       Edge    Description
 ==================  =====  =====  ==========  ======  ==================================================
 
 Codes on ``eq_data`` are 4-bit two's complement. Outputs on ``fec_data``
-are 6-bit two's complement, one LSB being 255/256 of half a level unit,
-where the level of code c is 2c + 1 (specification, section 8.3). In
-functional mode ``test_mode`` and ``scan_en`` must be 0.
+are 6-bit two's complement, scaled as the specification gives in section
+8.3. In functional mode ``test_mode`` and ``scan_en`` must be 0.
 
 2. Port timing
 ==============
@@ -139,8 +138,10 @@ applies at a block boundary. With the crossing idle, the window length
 first applies to the window-end block b whose boundary edge 2b + 6 follows
 the main-domain load, and the gains and hold bit to the PI update at edge
 2b + 17 that follows it (specification, sections 5.5, 7.1 and 9.1). The
-delay from the ring edge that samples ``ring_update`` to the load is two
-or three ``clk`` edges, plus one more to the next even edge. Updates that
+pending copy loads at the third ``clk`` edge after the ring edge that
+samples ``ring_update`` (the fourth if the request changes close to a
+``clk`` edge), and the active configuration takes it at the next even
+edge, one or two edges later. Updates that
 arrive while a send is in progress are not lost: the last update is sent
 when the handshake returns to idle, so the main domain always ends on the
 last value written.
@@ -179,9 +180,21 @@ Both low                    Both domains cleared; after release the main domain 
 5.2 Minimum length and first transfers
 --------------------------------------
 
-Each reset must be held low for at least 30 ns, which covers three
-``ring_clk`` edges, so that the other domain sees it and every handshake
-returns to idle. Each clock must run during its reset.
+The following table gives the minimum length of each reset, which the
+specification derives (section 10.2). A power-up from an unknown state is
+a case of both resets.
+
+==========================  ==============================================  ===============
+Case                        ``rst_n``                                       ``ring_rst_n``
+==========================  ==============================================  ===============
+``rst_n`` alone             30 ns                                           .
+``ring_rst_n`` alone        .                                               30 ns
+Both                        40 ns, rising at least 35 ns after the fall of  30 ns
+                            ``ring_rst_n``
+==========================  ==============================================  ===============
+
+Both clocks must run while either reset is low. Outside the resets
+``ring_clk`` may stop, and the handshakes wait for it.
 
 After ``rst_n`` rises, ``eq_valid`` must be 0 at the first three ``clk``
 edges. The word at the fourth edge is accepted in every instance, whatever
@@ -190,10 +203,9 @@ After ``ring_rst_n`` rises, ``ring_shift``, ``ring_capture`` and
 ``ring_update`` must be 0 at the first three ``ring_clk`` edges, and are
 acted on from the fourth.
 
-A scan test leaves the main domain's state undefined (the symbol RAM
-address counters and the lane groups' copies of the NCO phase shift with
-the chains). After ``test_mode`` and ``scan_en`` return to 0, ``rst_n``
-must be held low for its minimum length before traffic resumes.
+A scan test leaves the state of both domains undefined. After
+``test_mode`` and ``scan_en`` return to 0, both resets must be held low
+for their minimum lengths before traffic resumes or the ring is used.
 
 5.3 Resets during a transfer
 ----------------------------
@@ -208,10 +220,12 @@ acknowledge falls two ``clk`` edges after the main domain sees that. A
 status transfer starts at the ``clk`` edge S at which the status request
 rises with the new status. The ring samples the request at the first ring
 edge A after S, loads its shadow at A + 2 and acknowledges, and the request
-falls 33 or 34 ``clk`` edges after S.
+falls at the third ``clk`` edge after ring edge A + 2 (33 or 34 ``clk``
+edges after S while transfers follow one another).
 
-A reset acts at the edge at which its internal reset is first asserted,
-which is the second edge of its own clock after the pin falls. The
+A reset acts at the third edge of its own clock after the pin falls (the
+fourth if the pin changes close to an edge), the first edge at which the
+flops see the synchronised reset. The
 following tables give the outcome of a reset of minimum length acting at
 any edge of a transfer. "New" is the configuration of the transfer, "old"
 the one in force before it, and a read is a ``ring_capture`` followed by
@@ -259,7 +273,8 @@ ring loads it again before the first read that the quiet edges of section
 5.2 allow, so a read never returns the cleared value.
 
 The following table gives the outcome of both resets asserted within 5 ns
-of each other, acting at any ``clk`` edge of either transfer.
+of each other, at the minimum lengths of section 5.2, acting at any
+``clk`` edge of either transfer.
 
 ===================================  ======================================  =================================
 Phase                                Configuration in force afterwards       ``ring_so`` reads

@@ -458,7 +458,8 @@ L_Q = 2 c_Q + 1,
 
 and each output is sat6(round(SX / 128)), where round takes the nearest
 integer with ties away from zero and sat6 clamps to -32 to 31. The gain is
-255/128 per level unit, so one LSB of ``fec_data`` is 0.502 level units, a
+255/128 per level unit, so one LSB of ``fec_data`` is 128/255 of a level
+unit (0.502), which is 256/255 of half a level unit. A
 noise-free QPSK point at (7, 7) comes out near (14, 14), and points of
 magnitude above about 16 level units saturate when rotated onto an axis.
 
@@ -515,6 +516,10 @@ edge at which the synchronised acknowledge is high. The send register has
 no reset, because the main side can still load it for two ``clk`` edges
 after the ring reset clears the request. The main domain therefore keeps
 the configuration last sent until the defaults arrive after a ring reset.
+When both resets are asserted, the main domain must stay in reset until
+the cleared request has passed its synchroniser, or it leaves reset on the
+send register's stale contents. This sets the minimum length of ``rst_n``
+in that case (section 10.2).
 
 The main side passes the request through a two-flop synchroniser. At the
 main edge at which the synchronised request is high and the acknowledge
@@ -545,9 +550,9 @@ at which its synchronised request is high and its acknowledge flop is low,
 and ``ring_capture`` copies the shadow into the ring's shift register. The
 status register has no reset and holds its value while the main domain is
 in reset, because the ring can still load its shadow for two ring edges
-after the main reset clears the request. The minimum reset length of 30 ns
-spans three ring periods, so that load ends before the main domain leaves
-reset and loads the status register again.
+after the main reset clears the request. The minimum length of ``rst_n``
+(section 10.2) spans at least three ring periods, so that load ends before
+the main domain leaves reset and loads the status register again.
 
 9.3 Register-level description
 ------------------------------
@@ -624,10 +629,31 @@ pin acts directly.
 
 The internal main reset is asserted from the second ``clk`` edge after
 ``rst_n`` falls and released at the second edge after it rises, and the
-third edge after the rise is edge 0. When the pin changes close to an edge,
-each of these may come one edge later. The ring reset behaves alike on
-``ring_clk``. The minimum length of each reset and the behaviour of each
-domain while the other is in reset are given in the interface document.
+third edge after the rise is edge 0. The flops therefore clear at the third
+edge after the fall. When the pin changes close to an edge, each of these
+may come one edge later. The ring reset behaves alike on ``ring_clk``. The
+behaviour of each domain while the other is in reset is given in the
+interface document (section 5).
+
+A reset of one domain alone must last until the other domain has seen it
+through its synchroniser and both handshakes have returned to idle. The
+longest of these steps is the ring's, three ring periods, so each reset
+alone must be held low for at least 30 ns.
+
+When both resets are asserted, the main domain must also stay in reset
+until the ring's cleared request has reached it (section 9.1). The ring
+reset clears the request at the third ring edge after ``ring_rst_n``
+falls, up to 30 ns after the fall. The low request reaches the second flop
+of the main synchroniser within three ``clk`` periods of that edge (two,
+and one more where it changes close to an edge), and edge 0, the main
+domain's first edge out of reset, comes more than two periods after
+``rst_n`` rises. ``rst_n`` must therefore rise at least one ``clk``
+period after the ring reset acts, which is 30.9 ns after ``ring_rst_n``
+falls, and the limit is set at 35 ns to leave margin. Because
+``ring_rst_n`` may fall up to 5 ns after ``rst_n``, ``rst_n`` must be held
+low for at least 40 ns whenever both resets are asserted, while
+``ring_rst_n`` keeps its 30 ns. The interface document lists the minimum
+lengths (section 5.2).
 
 10.3 Clock gating
 -----------------

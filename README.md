@@ -74,7 +74,10 @@ run of `make signoff RECORD=1` on run `full6` at commit 5aef97c.
 
 Register file power and the IR drop rest on the register files' planning
 figures (2.0 and 1.0 mW a macro) and typical-only view, so they are
-estimates. Sign-off's power figure (95.0 mW) counts the register files'
+estimates. The timing of paths into and out of the register files
+rests on their typical view (0.7 V, 25 C), which the constraints derate
+by 1.10 late and 0.90 early at SS and FF, so it is an estimate as well.
+Sign-off's power figure (95.0 mW) counts the register files'
 placeholder Liberty as well as the planning figures. The chip's budget
 should use 76.2 mW an instance at FF, or 58.4 mW at TT (integration notes,
 section 7).
