@@ -92,21 +92,21 @@ Run                 Content                                                     
                     a transfer at the first accepted edge after each reset; the
                     ``st_race`` and ``send_race`` cases; the sweep of ``rst_n`` alone
                     and ``ring_rst_n`` alone over both transfers (section 4.1)
-``resets_both``     Both resets together at the minimum length, from a random start;    L1, case 1
-                    the sweep of both resets together over both transfers
+``resets_both``     Both resets together at their minimum lengths, from a random        L1, case 1
+                    start; the sweep of both resets together over both transfers
 ==================  ==================================================================  ============
 
 Every run prints ``FIGURE latency_cycles``, the largest input-to-output
 latency seen, and fails if any two valid words in one run differ in
 latency. In the sign-off command's bench check the twelve runs take about 2.5 s
 together, of which ``resets`` (68,563 ``clk`` edges) takes 1.0 s and
-``resets_both`` (46,797 edges) 0.7 s.
+``resets_both`` (47,202 edges) 0.6 s.
 
 4.1 Reset sweep
 ---------------
 
-The sweep puts a reset of minimum length (34 ``clk`` lines, 30.2 ns, or
-three ring edges) at every edge of a configuration transfer and of a status
+The sweep puts a reset of minimum length at every edge of a configuration
+transfer and of a status
 transfer, as the interface document defines them (section 5.3). Each point
 is a ring access followed by one reset. A configuration point writes a new
 configuration (a capture, 40 shifts and ``ring_update`` at edge U) and puts
@@ -128,8 +128,11 @@ ring edge, so its points are ring edges. For the configuration transfer they
 are repeated with U at four phases of ``clk`` (U modulo 4), and for the status
 transfer on four transfers. Both resets together are placed with the main
 reset at each ``clk`` edge and the ring reset on the ring line driven
-nearest to it, within 5 ns. The following table gives the points, counted
-by the acting edge.
+nearest to it, within 5 ns. A reset's minimum length depends on the other
+reset (interface, section 5.2). ``rst_n`` is held for 34 ``clk`` lines
+(30.2 ns) alone and for 45 (40.0 ns) with ``ring_rst_n``, and
+``ring_rst_n`` for three ring edges (30 ns). The following table gives the
+points, counted by the acting edge.
 
 ==================  ================================  ========  ===============================
 Reset               Transfer and edges                Points    Run
@@ -156,7 +159,10 @@ edge 410, the ring reset acts at ring edge 412 with the request high, and
 the first ``clk`` edge of the main domain after its release comes 193 ps
 after that ring edge, still sees the request and loads the send register.
 The main domain then runs on the new configuration until the defaults
-arrive.
+arrive. ``rst_n`` rises there 23 ns after ``ring_rst_n`` falls, against
+the 35 ns that the interface asks of both resets, so the case lies outside
+the interface and checks the register-level behaviour that sets that
+rule.
 
 4.2 Checks seen to fail
 -----------------------
@@ -387,22 +393,23 @@ mode.
 7.3 Outputs after reset
 -----------------------
 
-``tb/cpr_reset_tb.sv`` starts from an unknown state. It holds ``rst_n`` and
-``ring_rst_n`` low for 30 ns with both clocks running, releases them, and
-keeps ``eq_valid``, the ring controls, ``test_mode`` and ``scan_en`` at 0.
-``make reset-sim`` runs it three times, one for each release order given
-by ``+order``:
+``tb/cpr_reset_tb.sv`` starts from an unknown state, which is a case of
+both resets. It pulls ``rst_n`` and ``ring_rst_n`` low together at time
+zero with both clocks running, and keeps ``eq_valid``, the ring controls,
+``test_mode`` and ``scan_en`` at 0. ``make reset-sim`` runs it three
+times, one for each release order given by ``+order``:
 
-- ``both`` releases the two resets together, and the check runs for 450
-  ``clk`` cycles and 40 ``ring_clk`` cycles;
-- ``main_first`` releases ``rst_n`` at 30 ns and ``ring_rst_n`` 100 ns
+- ``both`` releases each reset at its minimum length with the other
+  asserted, ``ring_rst_n`` at 30 ns and ``rst_n`` at 40 ns;
+- ``main_first`` releases ``rst_n`` at 40 ns and ``ring_rst_n`` 100 ns
   later;
 - ``ring_first`` releases ``ring_rst_n`` at 30 ns and ``rst_n`` 100 ns
   later.
 
-In the two staggered runs the check starts at the first release, so each
-domain's outputs are sampled while the other is still in reset, and runs
-for 562 ``clk`` cycles and 50 ``ring_clk`` cycles. An output is sampled
+The check starts at the first release, so each domain's outputs are
+sampled while the other is still in reset, and ends 450 ``clk`` cycles
+after the last release: 461 ``clk`` cycles and 41 ``ring_clk`` cycles in
+``both``, and 562 and 50 in the two staggered runs. An output is sampled
 half a period after every edge of its clock. The following table gives
 the outputs checked.
 
@@ -498,6 +505,10 @@ The bench has no delays                                  A race between a regist
                                                          specification gives with both registers held, not the margin
 A ring reset alone acts at ring edges only               Its points cover four phases of ``clk`` (configuration) and
                                                          the phases of four status transfers, not every phase
+The bench changes ring lines only mid-period             ``ring_rst_n`` falls 5 ns before a ring edge in every run, so
+                                                         the ring reset acts 25 ns after its fall, never the 30 ns that
+                                                         the minimum length of ``rst_n`` with both resets allows for.
+                                                         The sweep of both resets cannot show that length too short
 Only the assertion of each reset is swept                Resets longer than the minimum, and releases at each edge of a
                                                          transfer, are not swept
 The cleared shadow cannot be read after a ring reset     The ring loads it again within the quiet edges, so the shadow

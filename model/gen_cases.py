@@ -16,6 +16,7 @@ import cpr_model as model  # noqa: E402
 BAUD = 36e9
 FREQUENCY_LSB_HZ = BAUD / (1 << 20)
 MAIN_RESET_EDGES = 34      # 30.2 ns, the shortest clk-line count of at least 30 ns
+BOTH_RESET_EDGES = 45      # 40.0 ns, rst_n when ring_rst_n is also asserted
 RING_RESET_EDGES = 3       # 30 ns
 CASE_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
                         'tests', 'cases')
@@ -259,8 +260,8 @@ class Sweep:
                       kp=int(case.rng.integers(1, 6)), ki=int(case.rng.integers(4, 10)))
 
     # resets, by the edge at which each acts
-    def main_reset(self, k):
-        self.case.reset_main(k - 2)
+    def main_reset(self, k, length=MAIN_RESET_EDGES):
+        self.case.reset_main(k - 2, length)
 
     def ring_reset(self, start):
         case = self.case
@@ -292,7 +293,7 @@ class Sweep:
         if kind == 'ring':
             return self.ring_reset(ring_edge - 2)
         start = self.ring_line_beside(k - 2)
-        self.main_reset(k)
+        self.main_reset(k, BOTH_RESET_EDGES)
         return self.ring_reset(start)
 
     # configuration transfer: ring_update to the request falling
@@ -819,7 +820,7 @@ def case_resets_both():
     for word, (ring_offset, clk_offset) in zip(configs, offsets):
         update = case.write(m, word, readback=readback)
         start = update + 1 + ring_offset
-        case.reset_main(Case.clk_after_ring(start - 1) + clk_offset)
+        case.reset_main(Case.clk_after_ring(start - 1) + clk_offset, BOTH_RESET_EDGES)
         m = case.reset_ring(start, noise=True)
         readback = True
     m = case.read(m)

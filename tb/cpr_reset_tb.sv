@@ -10,7 +10,8 @@ module cpr_reset_tb;
   // Timing
   // ===========================================================================
 
-  localparam int RESET_PS        = 30000;
+  localparam int RING_RESET_PS   = 30000;
+  localparam int MAIN_RESET_PS   = 40000;
   localparam int CHECK_EDGES     = 450;
   localparam int RING_FIRST_PS   = 3100;
   localparam int RING_HALF_PS    = 5000;
@@ -135,7 +136,7 @@ module cpr_reset_tb;
     int    failures;
     string order;
 
-    // both resets from time zero, at the minimum length
+    // both resets from time zero
     rst_n        = 1'b0;
     ring_rst_n   = 1'b0;
     eq_valid     = 1'b0;
@@ -158,11 +159,12 @@ module cpr_reset_tb;
     foreach (scan_unknown[chain])
       scan_unknown[chain] = 0;
 
-    // +order=both releases the two resets together; main_first and
-    // ring_first release one at the minimum length and hold the other low
-    // for another STAGGER_PS, with the checks running from the first
-    // release, so that each domain's outputs are seen while the other is
-    // still in reset.
+    // Each reset is held for its minimum length with the other also
+    // asserted: 30 ns for ring_rst_n and 40 ns for rst_n. +order=both
+    // releases each at that length; main_first and ring_first release one
+    // at its length and hold the other low for another STAGGER_PS. The
+    // checks run from the first release, so that each domain's outputs are
+    // seen while the other is still in reset.
     if (!$value$plusargs("order=%s", order))
       order = "both";
     if (order != "both" && order != "main_first" && order != "ring_first") begin
@@ -171,24 +173,25 @@ module cpr_reset_tb;
       $finish;
     end
 
-    #(RESET_PS / 1000.0);
-    if (order == "both") begin
-      rst_n      = 1'b1;
+    if (order == "main_first") begin
+      #(MAIN_RESET_PS / 1000.0);
+      rst_n    = 1'b1;
+      checking = 1'b1;
+      $display("reset_sim: main reset released at %0t after %0d ps low", $realtime, MAIN_RESET_PS);
+      #(STAGGER_PS / 1000.0);
+      ring_rst_n = 1'b1;
+      $display("reset_sim: ring reset released at %0t", $realtime);
+    end else begin
+      #(RING_RESET_PS / 1000.0);
       ring_rst_n = 1'b1;
       checking   = 1'b1;
-      $display("reset_sim: both resets released at %0t after %0d ps low", $realtime, RESET_PS);
-    end else begin
-      if (order == "main_first")
-        rst_n = 1'b1;
+      $display("reset_sim: ring reset released at %0t after %0d ps low", $realtime, RING_RESET_PS);
+      if (order == "both")
+        #((MAIN_RESET_PS - RING_RESET_PS) / 1000.0);
       else
-        ring_rst_n = 1'b1;
-      checking = 1'b1;
-      $display("reset_sim: %s reset released at %0t after %0d ps low", order == "main_first" ? "main" : "ring",
-               $realtime, RESET_PS);
-      #(STAGGER_PS / 1000.0);
-      rst_n      = 1'b1;
-      ring_rst_n = 1'b1;
-      $display("reset_sim: other reset released at %0t", $realtime);
+        #(STAGGER_PS / 1000.0);
+      rst_n = 1'b1;
+      $display("reset_sim: main reset released at %0t", $realtime);
     end
 
     repeat (CHECK_EDGES) @(posedge clk);
