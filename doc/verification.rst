@@ -187,12 +187,15 @@ Old RTL                 Status register cleared by the main reset,    1,704 in  
                                                                                        points
 ``status_cleared``      Status register cleared by the main reset     628              ``st_race``, the same 23 status points
 ``config_kept``         Main reset keeps the active configuration     31,761 and       26 of 38 and 36 of 36 ``rst_n`` points,
-                                                                      17,684           35 of 38 configuration points of both
-``request_dropped``     Main reset ends a request, with no resend     59,058           37 of 38 ``rst_n`` configuration points
+                                                                      16,644           33 of 38 configuration points and 1 of
+                                                                                       36 status points of both
+``request_dropped``     Main reset ends a request, with no resend     59,058 and       37 of 38 ``rst_n`` configuration points,
+                                                                      579              and the directed resets of
+                                                                                       ``resets_both`` (no sweep point)
 ``no_resend``           No send when the main domain is ready         52,317           26 of 38 ``rst_n`` configuration points
 ``ring_config_kept``    Ring reset keeps the configuration            25,136 and       Every ``ring_rst_n`` point and all 74
-                                                                      39,225           points of both
-``shadow_kept``         Ring reset keeps the shadow                   227              20 of 74 points of both
+                                                                      39,033           points of both
+``shadow_kept``         Ring reset keeps the shadow                   883              All 74 points of both
 ``symmetric_rail``      Frequency word clamped at -8191               225 in           ``fec_data`` from edge 6975, and the
                                                                       ``freq_step``    read of the rail
 ======================  ============================================  ===============  ===========================================
@@ -200,6 +203,11 @@ Old RTL                 Status register cleared by the main reset,    1,704 in  
 Where two figures are given they are for ``resets`` and ``resets_both``. The
 old RTL passes ``resets_both`` and ``freq_step``, and so does every wrong
 prediction not listed for them, because the broken rule does not show there.
+The ``resets_both`` figures are from the case with ``rst_n`` held for
+40.0 ns at each reset of both, and an error there is counted to the point
+whose reset acts last before it. Held for 30.2 ns, the same case gave
+17,684 errors for ``config_kept`` and 227 (20 points) for
+``shadow_kept``, and ``request_dropped`` passed it.
 The current RTL passes every case. ``gen_cases.py`` also checks that
 ``freq_step`` reaches both rails and crosses zero, and this stops the
 ``symmetric_rail`` cases unless the check is left out, as ``--wrong`` does.
