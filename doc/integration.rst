@@ -10,9 +10,11 @@ and 118.26 um tall. The chip carries eight instances, one per polarization
 tributary, each between an equalizer output on its west edge and an FEC
 input on its east edge. The hand-off views are built by ``make views`` into
 ``build/views``: GDS, LEF, Liberty, the final netlist, SPEF and the SDC of
-each mode. The views of release 1.0.1 come from run full6, rebuilt from a
-clean checkout by ``make signoff``, which gave SIGNOFF PASS. Sections 1.1,
-7 and 8 give run full6's figures. The other sections give those of run
+each mode. The views of release 1.0.2 come from run full7, rebuilt from a
+clean checkout by ``make signoff``, which gave SIGNOFF PASS. Run full7 has
+the flow inputs of run full6 and repeated every figure of its sign-off
+record (``runs/runs.rst``, section 2.29). Sections 1.1, 7 and 8 give run
+full6's figures. The other sections give those of run
 full5, the layout of release 1.0, which differs from run full6 only in its
 M8 and M9 straps and in the small changes to the route that follow from
 them (``runs/runs.rst``, section 2.26); they were not read again on run
@@ -236,8 +238,9 @@ After ``rst_n`` rises, the first word accepted is the one at the fourth
 ``clk`` edge (section 2), so it leaves with ``fec_valid`` at 1 at the 48th
 edge after the rise. The ``resets`` run places a word at that edge after
 each of its main resets and passed with 61,852 words out (latency 44 to 44
-cycles, 0 errors), and ``resets_both`` releases both resets together at
-the minimum length with 39,918 words out (run full5, sign-off bench). The
+cycles, 0 errors), and ``resets_both``, which holds both resets at their
+minimum lengths (``rst_n`` 40 ns, ``ring_rst_n`` 30 ns), passed with
+39,465 words out (run full7, sign-off bench). The
 NCO, the loop and the estimate restart from 0, so the phase of the first
 words after a main reset settles as the window fills.
 

@@ -25,14 +25,28 @@ edge (specification, section 11).
 
 ## Status
 
-Run `full6` is the design on main and the layout of release 1.0.1. It was
+Run `full7` is the design on main and the layout of release 1.0.2. It was
 built once, uninterrupted, from a fresh clone with an empty build folder by
-`make signoff RECORD=1` (`runs/runs.rst`, section 2.26). Its sign-off run
+`make signoff RECORD=1` (`runs/runs.rst`, section 2.29). Its sign-off run
 ended in **SIGNOFF PASS** (29 checks passed, lock among them; not
 applicable: frozen, antenna, rebuilt, levels, and record, since the run
 wrote `runs/signoff.csv`), and every check of the project passed after it.
+Run `full7` has the flow inputs of run `full6` (release 1.0.1) and
+repeated every figure of its sign-off record.
 
-Run `full6` changes three things against release 1.0 (run `full5`). The M8
+Release 1.0.2 changes the documents and the reset runs only (record
+2.28). `rst_n` must be held low for at least 40 ns whenever both resets
+are asserted, rising at least 35 ns after `ring_rst_n` falls
+(specification, section 10.2; interface, section 5.2), because with 30 ns
+the main domain could leave reset on the ring's stale send register. The
+runs that apply both resets at their minimum lengths now hold `rst_n` for
+40 ns. The interface's rules for a reset's acting edge, the update and
+status timing, the ring clock and the recovery after a scan test now
+match the specification, and the scale of `fec_data` is given once
+(specification, section 8.3). The RTL, constraints and flow are release
+1.0.1's.
+
+Run `full6` changed three things against release 1.0 (run `full5`). The M8
 and M9 straps are 1.6 um wide with 1.1 um gaps, so that every gap meets
 the kit's spacing beside a wide strap (specification, section 11.1;
 record 2.25). The ECO runs `repair_design` on placement estimates on every
@@ -40,37 +54,36 @@ round (record 2.23). The Liberty views are written for each mode and
 corner as a late and an early file, and `make views` fails when one reads
 better than flat timing (integration notes, section 1.1; record 2.21).
 Power is also given at FF (integration notes, section 7; record 2.24).
-The RTL is release 1.0's.
 
 ## Targets and results
 
 The following table compares each target of the specification with the
 measured figure and the run that gave it. Sign-off figures are from the
-run of `make signoff RECORD=1` on run `full6` at commit 5aef97c.
+run of `make signoff RECORD=1` on run `full7` at commit 1895487.
 
 | Target                                   | Limit                    | Measured                                   | Run                               |
 |------------------------------------------|--------------------------|--------------------------------------------|-----------------------------------|
 | Throughput                               | 32 symbols a cycle       | 32                                         | signoff bench, `workload`         |
 | Input-to-output latency                  | at most 44, same in every run | 44 in all twelve runs, RTL and both netlists | signoff bench, gatesim and goals |
-| Frequency loop latency                   | at most 24 cycles        | 21 (22 in the budget table's count)        | `make check-loop-latency`, `full6` |
-| Bench lines, branches                    | 90%, 90%                 | 100%, 99.6% (226 of 227)                   | signoff coverage, `full6`         |
-| Mutants caught                           | 85% of 30, 70% of 20     | 28 of 30, 19 of 20                         | signoff mutants, `full6`          |
-| Main clock setup at SS, OCV 5%           | 889 ps, slack >= 0       | +21.2 ps, extracted                        | signoff, `full6`                  |
-| Placed timing before repair              | WNS no worse than -44 ps | -39.5 ps, TNS -0.67 ns                     | `full6`, `3_place.odb`            |
-| Hold at SS, TT and FF                    | slack >= 0               | +9.7 ps (at FF)                            | signoff, `full6`                  |
-| Port register skew                       | 5% of the period         | 32.8 ps (limit 44.45)                      | signoff, `full6`                  |
-| Clock-pin slew at TT                     | at most 60 ps            | 43.2 ps                                    | signoff, `full6`                  |
-| Static IR drop                           | 3% a rail                | 2.32% on VDD, 2.61% on VSS                 | signoff, `full6`                  |
-| DRC, LVS                                 | clean                    | pass, pass; no M8.S.8 or M9.S.8 marker     | signoff, `full6`                  |
-| Die area (frozen outline)                | at most 22,070.2 um2     | 22,070.2 um2 (186.624 x 118.260 um)        | signoff goals, `full6`            |
-| Standard cells                           | about 50,000 planned; corrected to about 86,000 (specification, section 12.3) | **85,564** after routing and ECO | signoff placement, `full6` |
-| Utilization of the frozen core           | 53% at the start         | Sized at 52.9% at the freeze (run `full2`); run `full6` fills 57.1% of the core of 182.304 x 113.940 um, register files included | signoff placement, `full6` |
-| Clock-gated flops                        | at least 90%             | 95.6%                                      | `make check-netlist`, `full6`     |
-| SLVT share                               | at most 32%              | 13.0% of standard cells                    | `make check-netlist`, `full6`     |
-| Idle standard-cell power                 | at most 15% of full load | 7.1% (3.42 of 48.36 mW, TT)                | `make power-ratios`, `full6`      |
-| Half-load standard-cell power            | at most 65% of full load | 57.5% (27.79 mW, TT)                       | `make power-ratios`, `full6`      |
-| Scan chains                              | 17, synchronisers out    | 17 chains of 5,404 flops, flush and pattern pass | `make scan-sim`, `full6`    |
-| Control outputs after reset              | known                    | known in 450 + 562 + 562 samples, 3 release orders | `make reset-sim`, `full6`  |
+| Frequency loop latency                   | at most 24 cycles        | 21 (22 in the budget table's count)        | `make check-loop-latency`, `full7` |
+| Bench lines, branches                    | 90%, 90%                 | 100%, 99.6% (226 of 227)                   | signoff coverage, `full7`         |
+| Mutants caught                           | 85% of 30, 70% of 20     | 28 of 30, 19 of 20                         | signoff mutants, `full7`          |
+| Main clock setup at SS, OCV 5%           | 889 ps, slack >= 0       | +21.2 ps, extracted                        | signoff, `full7`                  |
+| Placed timing before repair              | WNS no worse than -44 ps | -39.5 ps, TNS -0.67 ns                     | `full7`, `3_place.odb`            |
+| Hold at SS, TT and FF                    | slack >= 0               | +9.7 ps (at FF)                            | signoff, `full7`                  |
+| Port register skew                       | 5% of the period         | 32.8 ps (limit 44.45)                      | signoff, `full7`                  |
+| Clock-pin slew at TT                     | at most 60 ps            | 43.2 ps                                    | signoff, `full7`                  |
+| Static IR drop                           | 3% a rail                | 2.32% on VDD, 2.61% on VSS                 | signoff, `full7`                  |
+| DRC, LVS                                 | clean                    | pass, pass; no M8.S.8 or M9.S.8 marker     | signoff, `full7`                  |
+| Die area (frozen outline)                | at most 22,070.2 um2     | 22,070.2 um2 (186.624 x 118.260 um)        | signoff goals, `full7`            |
+| Standard cells                           | about 50,000 planned; corrected to about 86,000 (specification, section 12.3) | **85,564** after routing and ECO | signoff placement, `full7` |
+| Utilization of the frozen core           | 53% at the start         | Sized at 52.9% at the freeze (run `full2`); run `full7` fills 57.1% of the core of 182.304 x 113.940 um, register files included | signoff placement, `full7` |
+| Clock-gated flops                        | at least 90%             | 95.6%                                      | `make check-netlist`, `full7`     |
+| SLVT share                               | at most 32%              | 13.0% of standard cells                    | `make check-netlist`, `full7`     |
+| Idle standard-cell power                 | at most 15% of full load | 7.1% (3.42 of 48.36 mW, TT)                | `make power-ratios`, `full7`      |
+| Half-load standard-cell power            | at most 65% of full load | 57.5% (27.79 mW, TT)                       | `make power-ratios`, `full7`      |
+| Scan chains                              | 17, synchronisers out    | 17 chains of 5,404 flops, flush and pattern pass | `make scan-sim`, `full7`    |
+| Control outputs after reset              | known                    | known in 461 + 562 + 562 samples, 3 release orders | `make reset-sim`, `full7`  |
 
 Register file power and the IR drop rest on the register files' planning
 figures (2.0 and 1.0 mW a macro) and typical-only view, so they are
@@ -83,6 +96,20 @@ should use 76.2 mW an instance at FF, or 58.4 mW at TT (integration notes,
 section 7).
 
 ## Closed and open
+
+Closed for release 1.0.2 on run `full7`:
+
+- `rst_n` is held low for at least 40 ns whenever both resets are
+  asserted, rising at least 35 ns after `ring_rst_n` falls, so the main
+  domain never leaves reset on the ring's stale send register
+  (specification, section 10.2). `resets_both` and `make reset-sim` apply
+  both resets at these lengths.
+- The interface's acting edge of a reset, update timing, status request
+  timing, ring clock rule and recovery after a scan test agree with the
+  specification's register-level description, and the scale of
+  `fec_data` is given once, in specification section 8.3.
+- The timing of paths into and out of the register files is marked as an
+  estimate, beside the power and IR drop.
 
 Closed for release 1.0.1 on run `full6`:
 
@@ -126,8 +153,10 @@ Open:
 - Power was read at TT and FF. The kit has no hot fast corner, where
   leakage is highest.
 - Known weaknesses of the verification plan (section 8): the bench has no
-  delays, a ring reset alone is swept at four `clk` phases, releases are
-  not swept, one control mutant survives as equivalent, the NCO copies do
+  delays, a ring reset alone is swept at four `clk` phases, the bench
+  changes the ring lines only mid-period, so no ring reset acts the full
+  30 ns after its pin falls and the sweep of both resets cannot show a
+  `rst_n` minimum that is too short, releases are not swept, one control mutant survives as equivalent, the NCO copies do
   not correct themselves, the scan simulation has no delays, and the power
   windows are the project's own.
 
