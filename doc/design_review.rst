@@ -116,8 +116,8 @@ frequency word at both rails, found no difference at the ports.
 ====  ============================================================  ========  ==================================================  ======================================
 No.   Failing case                                                  Severity  Fix                                                 Covered by
 ====  ============================================================  ========  ==================================================  ======================================
-R5    A ``shift`` spell left without a main reset, with f nonzero   minor     Interface, section 5, asks for ``rst_n`` low for    Not covered; the scan shift
-      and ``eq_valid`` low. The lane-group phase copies advance on            its minimum length after ``test_mode`` and          simulation would need that reset and
+R5    A ``shift`` spell left without a main reset, with f nonzero   minor     Interface, section 5, asks for both resets low for  Not covered; the scan shift
+      and ``eq_valid`` low. The lane-group phase copies advance on            their minimum lengths after ``test_mode`` and       simulation would need that reset and
       every clock that the gates pass, while the NCO register                 ``scan_en`` return to 0 and before traffic. A real  a short run of traffic after the shift
       holds on its mux. At f = -6579, ten such edges leave the                shift leaves the symbol RAM address counters and
       copies 8128 LSBs (2.8 degrees) from the NCO, and every later            the cycle-bit copy out of step as well, so the RTL
