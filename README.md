@@ -184,7 +184,26 @@ read no better than flat timing of the same SDC and SPEF, within 1 ps
 how a chip reads them. `make signoff` from a clean checkout rebuilds
 them with everything else.
 
-## Release 1.0.1
+## Release 1.0.2
+
+Release 1.0.2 of `outwash_cpr` is commit f627421, run `full7`. Its build
+inputs equal those of commit 1895487, on which run `full7` was built and
+recorded from a fresh clone (`runs/runs.rst`, section 2.29), except the
+integration notes, which the views stage reads for the causes of the
+Liberty comparison. On that build, `make signoff RELEASE=1` skipped the
+seven stages up to the ECO by their stamps, ran the views stage again
+(0 misses in the view checks and the Liberty comparison), and ran
+`signoff run --release`, which applies the release bars and fails on any
+open item. It ended in **SIGNOFF PASS** (30 checks passed, lock and the
+record among them, with 18 of 18 figures within 2% of
+`runs/signoff.csv`; not applicable: frozen, antenna, rebuilt, levels),
+and every check of the project passed after it (section 2.30). The
+released views are those of the hand-off table, built by `make views`
+from that commit. Its sign-off figures equal those of release
+1.0.1. The open items above and the verification plan's known
+weaknesses (section 8) stand with the release.
+
+## Release 1.0.1 (previous)
 
 Release 1.0.1 of `outwash_cpr` is commit 97a2ec7, run `full6`. Its build
 inputs equal those of commit 5aef97c, on which run `full6` was built and
@@ -199,10 +218,10 @@ record among them, with 18 of 18 figures within 2% of
 `runs/signoff.csv`; not applicable: frozen, antenna, rebuilt, levels),
 and every check of the project passed after it (section 2.27). The
 released views are those of the hand-off table, built by `make views`
-from that commit. The open items above and the verification plan's known
-weaknesses (section 8) stand with the release.
+from that commit, which is left as it was so that it rebuilds with
+`make signoff` from a clean checkout.
 
-## Release 1.0 (previous)
+## Release 1.0 (earlier)
 
 Release 1.0 of `outwash_cpr` is commit e43a0da, run `full5`. On the build
 of that commit, `make signoff RELEASE=1` skipped all eight stages by their
